@@ -1,0 +1,322 @@
+Acquisition engine specification
+================================
+
+The engine finds starting taps for the main equalizer of one line interface.
+It captures a snapshot of 2,048 T/2-spaced samples of both polarizations,
+runs batch CMA on it through a 2x2 butterfly of 15-tap complex FIRs, and
+writes the converged taps into the equalizer's tap bank.  It is built in
+ASAP7 at 1.06 GHz (943 ps) as two levels: four copies of the lane partition
+``cma_lane`` and one update partition ``cma_update``, hardened on their own
+and placed in the top ``cma_top``.  The top holds capture and power
+normalization, the pass sequencer, the tap broadcast, the AXI4-Lite register
+file and the equalizer tap port.
+
+The reference model in ``model/`` implements every rule below bit for bit, and
+the RTL must agree with it at every pass.  Ports and registers are specified
+in the interface specification, which this document does not repeat.
+
+Levels
+------
+
+============ ============= =========== ========================= ======================
+Level        Module        Instances   Memories                  Cells (plan estimate)
+============ ============= =========== ========================= ======================
+top          ``cma_top``   1           none                      12,000 of its own
+lane         ``cma_lane``  4           2 x ``fakeram_256x64``    22,000
+update       ``cma_update`` 1          4 x ``fakeram7_64x28``    20,000
+============ ============= =========== ========================= ======================
+
+The sizing parameter is the number of complex MACs per lane, the macro
+``CMA_MACS_PER_LANE`` in ``rtl/cma_defs.vh`` (planned 4, accepted 2, 4 and 8).
+Every level reads it from that header, so the hardened partitions need no
+parameter override.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned.  ``sat_N(v)`` clamps
+``v`` to the signed N-bit range, ``floor`` is an arithmetic shift right, and
+``>>`` on a signed value means ``floor`` division by a power of two.
+
+=================== ========================== ====================================================
+Quantity            Format                     Rule
+=================== ========================== ====================================================
+sample ``s``        8-bit I, 8-bit Q           raw from the port, never scaled
+tap ``h``           14-bit I, 14-bit Q         value ``h / 4096`` (range -2 to 2)
+filter accumulator  28 bits                    exact sum of 30 complex products, cannot overflow
+output ``y``        16-bit I and Q             ``y = sat_16(acc >> 6)``
+modulus term ``d``  24 bits                    ``d = sat_24((yI^2 + yQ^2 - R2) >> 8)``
+error ``e``         16-bit I and Q             ``e = sat_16((y * d) >> 12)``, each part
+error energy        32-bit unsigned per lane   sum of ``(exI^2+exQ^2+eyI^2+eyQ^2) >> 8``, saturating
+output power        32-bit unsigned per lane   sum of ``(yI^2+yQ^2) >> 8`` for each output
+gradient sum        28 bits per lane           saturating after every addition
+correlation sum     28 bits per lane           saturating after every addition
+pass energy ``E``   34-bit unsigned            sum of the four lanes' error energies
+=================== ========================== ====================================================
+
+The error is truncated (``floor``) in the frozen design.  The late change
+replaces it by ``e = clamp(((y * d) + 2048) >> 12, -16383, 16383)``, rounding
+to nearest and saturating at a fixed bound of 16,383; the reference model
+carries both forms behind a switch.
+
+Block and segments
+------------------
+
+One 64-bit beat carries two T/2 samples.  Bits 31:0 hold the even sample and
+bits 63:32 the odd one, each as X I (7:0), X Q (15:8), Y I (23:16) and Y Q
+(31:24).  Beat ``b`` (0 to 1,023) is word ``b mod 256`` of lane ``b / 256``, so
+each lane holds 512 consecutive samples.  Within a lane, sample ``j`` is half
+``j mod 2`` of word ``j / 2``.
+
+Each lane computes 249 symbols, ``n`` = 0 to 248.  Symbol ``n`` uses the 15
+samples ``2n`` to ``2n+14``, so its whole window lies inside the lane's own
+segment and lanes exchange no samples.
+
+Filter
+------
+
+For each symbol, with ``t = 2n + 14 - k`` and the complex product
+``a*b = (aI bI - aQ bQ, aI bQ + aQ bI)``::
+
+    acc_x(n) = sum over k = 0..14 of  hxx(k) * s_x(t) + hxy(k) * s_y(t)
+    acc_y(n) = sum over k = 0..14 of  hyx(k) * s_x(t) + hyy(k) * s_y(t)
+
+Both accumulators are exact.  The outputs are ``y = sat_16(acc >> 6)`` per
+part.  The modulus term and error of each output follow the table above, with
+``R2`` from normalization.
+
+Gradient
+--------
+
+For each branch and tap index ``k`` a lane forms, in ascending ``n``::
+
+    Gxx(k) = sum of e_x(n) * conj(s_x(t))     Gxy(k) = sum of e_x(n) * conj(s_y(t))
+    Gyx(k) = sum of e_y(n) * conj(s_x(t))     Gyy(k) = sum of e_y(n) * conj(s_y(t))
+
+with ``a * conj(b) = (aI bI + aQ bQ, aQ bI - aI bQ)``.  Each part is a 28-bit
+accumulator that saturates after every addition, in ascending ``n``.  The
+update partition adds the four lanes exactly (30 bits), giving ``G``, and
+forms the candidate tap of each part with the step shift ``sh``::
+
+    delta = (G + 2^(sh-1)) >> sh      (delta = G when sh = 0)
+    h'    = sat_14(h - delta)
+
+Power normalization
+-------------------
+
+Capture sums ``Psum``, the 28-bit unsigned sum of ``xI^2 + xQ^2 + yI^2 + yQ^2``
+over all 2,048 samples.  The mean power per polarization is
+``Pm = Psum >> 12`` and its exponent ``p`` is the index of the highest set bit
+of ``Pm`` (0 when ``Pm`` is 0 or 1).  The exponent selects the centre tap
+``c`` and the radius ``R2`` from the table below.  The table aims at an output
+amplitude of 2,048 for a signal at the middle of the octave
+(``c = 131072 / sqrt(1.5 * 2^p)``, clamped to 8,191, and
+``R2 = c^2 * 1.5 * 2^p / 4096``, both rounded).
+
+== ===== =========  == ===== =========
+p  c     R2         p  c     R2
+== ===== =========  == ===== =========
+0  8191  24570      8  6689  4194630
+1  8191  49140      9  4730  4194919
+2  8191  98280      10 3344  4193376
+3  8191  196560     11 2365  4194919
+4  8191  393120     12 1672  4193376
+5  8191  786240     13 1182  4191372
+6  8191  1572480    14 836   4193376
+7  8191  3144960    15 591   4191372
+== ===== =========  == ===== =========
+
+The gradient grows with the square root of the input power and the taps
+shrink with it, so the starting step shift also follows the power:
+``sh0 = min(30, MU_BASE + p)``.  A block at a quarter of the amplitude then
+starts with a step shift four lower, and adapts at the same relative rate.
+
+Warm start
+----------
+
+The four tap banks each hold 64 words in four regions of 16: region 3
+(words 48 to 62) is the warm-start set and regions 0 to 2 hold the current,
+candidate and best sets by pointer.  Word 15 of each region is never used.
+
+If software has written any word of region 3 since reset (the warm flag), the
+engine starts from that set, and software must then have written all 60 of
+its words.  Otherwise the engine first writes the default warm-start set:
+``hxx(7) = hyy(7) = (c, 0)`` and every other word zero.  It then copies
+region 3 into region 0, so the warm-start set survives an acquisition.
+
+Acquisition
+-----------
+
+A write of START to the control register begins an acquisition:
+
+1. **Load.**  Capture raises ``smp_ready`` and accepts 1,024 beats, one a cycle
+   while the source keeps ``smp_valid`` high, and sums ``Psum``.
+2. **Normalization.**  The sequencer derives ``p``, ``c``, ``R2`` and
+   ``sh0``, and the update partition writes the default warm-start set if
+   needed and copies it into the current set (pointers: current 0,
+   candidate 1, best 2, no best yet).
+3. **Passes.**  Each pass is a filter phase on the current set followed by a
+   gradient phase that writes the candidate set.  The decision rules below
+   then run.
+4. **Singularity check** once the energy has settled, and a restart of the Y
+   taps where the check fires.
+5. **Write-back** of the best set to the equalizer, with read-back, and then
+   ``done``, the status code and ``irq``.
+
+Configuration registers are sampled at START.  Writes to them during an
+acquisition take effect at the next one.
+
+Decision rules
+--------------
+
+The update partition holds the best energy ``Eb`` (34 bits, full scale
+``2^34 - 1`` while there is no best set), a flag ``best_valid``, the halving
+count ``hv``, the flag ``exclude`` and the region pointers.  After the gradient
+phase of a pass with energy ``E``:
+
+* An **excluded pass** (the pass after a restore) makes no comparison and no
+  convergence test.  The current set becomes its candidate.
+* Otherwise the pass **improved** when ``best_valid`` is 0 or ``E < Eb``.
+
+  - If it improved, the current set becomes the best set (``Eb = E``,
+    ``best_valid = 1``).  The energy has **settled** when ``best_valid`` was
+    already 1 before the pass and ``Eb_old - E < (Eb_old >> CONV_SHIFT)``.
+    Otherwise the candidate becomes the current set.
+  - If it did not improve: when ``hv`` equals MAX_HALVINGS the energy has
+    **settled** and the best set is kept.  Otherwise the best set is
+    **restored** as the current set, ``hv`` rises by one, and the next pass is
+    excluded.  That pass recomputes the gradient of the best set with the
+    halved step, so its candidate always runs next.
+
+The step shift of a pass is ``sh = min(30, sh0 + hv)``.  The pass count rises
+by one after every pass, excluded or not.  Before each pass the sequencer stops
+with status PASS_LIMIT when the pass count equals PASS_LIMIT.
+
+A pass never ties with itself: the pass after a restore is excluded, so the
+restored set cannot be judged against its own energy.
+
+Singularity check and restart
+-----------------------------
+
+Once the energy has settled, a correlation pass runs the filter on the best
+set, with the error buffer storing the outputs instead of the errors.  Each
+lane then sums, for every lag ``l`` from -7 to +7 symbols and in ascending
+``m`` (the later of the two symbol indices)::
+
+    C(l) = sum of y_x(n) * conj(y8_y(n - l))     with y8 = sat_8(y >> 6)
+
+over the symbols where both ``n`` and ``n - l`` lie in 0 to 248, as a 28-bit
+saturating sum per part.  The update partition adds the lanes (30 bits) and
+takes the output powers ``Px`` and ``Py`` (34 bits) of the same pass.  The
+outputs are **singular** when, for some ``l``,
+``C_I(l)^2 + C_Q(l)^2 > 4 * Px * Py``, strictly, so an all-zero block is never
+singular.  The threshold is a correlation coefficient of one half.
+
+When the outputs are singular the restart count rises by one.  If it then
+exceeds RESTART_LIMIT, the engine stops with status RESTART_LIMIT.  Otherwise
+the update partition rewrites the Y taps of the best set in place as the
+orthogonal image of its X taps::
+
+    hyy(k) = conj(hxx(14 - k))        hyx(k) = -conj(hxy(14 - k))
+
+with negation saturated to 14 bits.  That set becomes the current set,
+``best_valid`` is cleared and ``Eb`` set to full scale, ``hv`` returns to 0 and
+``exclude`` is cleared.  The singular set is gone from the banks, so it can
+never become best or be written back.  Passes then resume.
+
+When the outputs are not singular, the best set is written back with status
+CONVERGED.
+
+Status codes
+------------
+
+==== ============== ==================================================
+Code Name           Meaning
+==== ============== ==================================================
+0    NONE           no acquisition has finished since reset
+1    CONVERGED      settled, not singular, best set written back
+2    PASS_LIMIT     pass limit reached; best set written back if valid
+3    RESTART_LIMIT  singular after RESTART_LIMIT restarts; nothing written
+4    READBACK       the equalizer's read-back differed from the taps written
+==== ============== ==================================================
+
+Write-back
+----------
+
+The update partition streams the best set twice over the tap bus, one tap index
+every four cycles.  On the first sweep the equalizer port unit writes each of
+the four branches (address ``16 * branch + k``), on the second it presents the
+same addresses with ``eq_valid`` low and compares ``eq_rdata`` two cycles later.
+A mismatch sets status READBACK.  ``done`` rises, and ``irq`` with it when
+enabled, after the second sweep.
+
+Schedule and cycle counts
+-------------------------
+
+With ``M`` complex MACs per lane, each MAC does one complex multiply a cycle.
+
+Filter phase
+  The update partition reads the current set at one address a cycle and
+  broadcasts tap ``k`` of all four branches.  At M = 4 a lane does the four
+  branch products of one tap for one symbol a cycle (15 cycles a symbol,
+  3,735 in all).  At M = 8 two symbols share each tap word (125 symbol pairs,
+  1,875 cycles; the unused symbol 249 is discarded).  At M = 2 each tap word
+  is held for two cycles (7,470 cycles).
+Gradient phase
+  The buffers are single-port, so a cycle reads one error word and one new
+  sample word.  At M = 4 a cycle does the four branch products of one symbol
+  for one tap (249 cycles a tap, 3,735 in all).  At M = 8 a cycle takes taps
+  ``k`` and ``k+1`` of one symbol with the previous sample word held in a
+  register (8 sweeps, 1,992 cycles).  At M = 2 each tap takes two sweeps, one
+  per output (7,470 cycles).
+Correlation phase
+  One output word is read a cycle, and each sweep covers M lags (4 sweeps of
+  249 cycles at M = 4).
+
+============== ======= ======== ======= =============== ================
+M              Filter  Gradient MAC sum Limit (30,720/M Overhead allowed
+                                        + 520)
+============== ======= ======== ======= =============== ================
+2              7,470   7,470    14,940  15,880          940
+4              3,735   3,735    7,470   8,200           730
+8              1,875   1,992    3,867   4,360           493
+============== ======= ======== ======= =============== ================
+
+The overhead of a pass covers the tap latency, the error unit's pipeline,
+the last reduction, the decision and the phase handshakes.
+
+Tap latency
+-----------
+
+The lane schedule assumes exactly five cycles from the tap-bank read edge E0
+to the MAC operand register.
+
+===== ==================================================
+Edge  Register
+===== ==================================================
+E0    SRAM samples the address
+E1    output register beside each bank
+E2    ``tap_`` port register of the update partition
+E3    broadcast register in the top, one per lane pair
+E4    ``tap_`` input register of the lane
+E5    MAC operand register
+===== ==================================================
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released synchronously.  A two-flop
+synchronizer on ``axi_clk`` makes the ``axi_clk`` reset, and one register on
+``clk`` takes its release for the top's ``clk`` logic, so both domains run from
+the same ``axi_clk`` edge.  The partitions get the ``clk`` reset through one
+register in the top and another at their own pin, so they leave reset two
+``clk`` cycles after the top.  While ``rst_n`` is low, ``smp_ready`` and every
+AXI ready and valid output are held low by a gate, and ``smp_ready`` stays low
+until the partitions are out of reset.  In ``test_mode`` the synchronizer is
+bypassed.
+
+The minimum reset pulse is 8 ``axi_clk`` cycles (16 ``clk`` cycles).  That
+covers the synchronizer, the two partition stages, and a clear of every
+pipeline valid bit and handshake.  A reset aborts an acquisition, clears the
+warm flag, the status code and every count, and leaves the tap banks' contents
+unknown to software.

@@ -1,0 +1,15 @@
+// Sizing and shared constants of the acquisition engine
+
+`ifndef CMA_DEFS_VH
+`define CMA_DEFS_VH
+
+// complex MACs per lane: 2, 4 or 8
+`ifndef CMA_MACS_PER_LANE
+`define CMA_MACS_PER_LANE 4
+`endif
+
+`define CMA_TAPS     15
+`define CMA_SYMBOLS  249
+`define CMA_LANES    4
+
+`endif

@@ -1,0 +1,29 @@
+# cma_lane: the lane partition, placed four times, from the specification
+kind = "block"
+kit = "asap7"
+# twice the lane's planned 22,000 cells: a ceiling that allows for synthesis settings
+cells = 44000
+
+[limits]
+# the partition's share of the 3% static drop; the top holds 2.0%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# 2.0 mW for each active 256x64 in the drop analysis
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
