@@ -47,12 +47,17 @@ filter accumulator  28 bits                    exact sum of 30 complex products,
 output ``y``        16-bit I and Q             ``y = sat_16(acc >> 6)``
 modulus term ``d``  24 bits                    ``d = sat_24((yI^2 + yQ^2 - R2) >> 8)``
 error ``e``         16-bit I and Q             ``e = sat_16((y * d) >> 12)``, each part
-error energy        32-bit unsigned per lane   sum of ``(exI^2+exQ^2+eyI^2+eyQ^2) >> 8``, saturating
+error energy        32-bit unsigned per lane   sum of ``(dx^2 + dy^2) >> 14``, saturating
 output power        32-bit unsigned per lane   sum of ``(yI^2+yQ^2) >> 8`` for each output
 gradient sum        28 bits per lane           saturating after every addition
 correlation sum     28 bits per lane           saturating after every addition
 pass energy ``E``   34-bit unsigned            sum of the four lanes' error energies
 =================== ========================== ====================================================
+
+The error energy is the CMA cost, the sum of the squared modulus terms of
+both outputs.  A sum of ``|e|^2`` would weight each term by ``|y|^2``, so it
+falls when the output gain falls and would reward a step that shrinks the
+outputs.
 
 The error is truncated (``floor``) in the frozen design.  The late change
 replaces it by ``e = clamp(((y * d) + 2048) >> 12, -16383, 16383)``, rounding
@@ -240,6 +245,21 @@ Code Name           Meaning
 4    READBACK       the equalizer's read-back differed from the taps written
 ==== ============== ==================================================
 
+Counts and reported figures
+---------------------------
+
+The correlation pass is not counted as a pass, and it leaves PASS_COUNT and
+ENERGY alone.  ENERGY is the energy of the last counted pass, and
+BEST_ENERGY is ``Eb`` when the acquisition stops.  The update partition makes
+the restart on every singular test and the sequencer stops afterwards, so after
+a stop with status RESTART_LIMIT the count reads RESTART_LIMIT + 1 and
+BEST_ENERGY reads full scale.  With PASS_LIMIT at 0 the engine stops before
+the first pass and writes nothing.
+
+Each part of a gradient or correlation product is formed exactly (for example
+``eI sI + eQ sQ``) and then added to its accumulator in one saturating
+addition.
+
 Write-back
 ----------
 
@@ -320,3 +340,37 @@ covers the synchronizer, the two partition stages, and a clear of every
 pipeline valid bit and handshake.  A reset aborts an acquisition, clears the
 warm flag, the status code and every count, and leaves the tap banks' contents
 unknown to software.
+
+Clocks and modes
+----------------
+
+========== ================================================ ========== ===========
+Clock      Source                                           ``func``   ``shift``
+========== ================================================ ========== ===========
+``clk``    port, core clock                                 943 ps     10 ns
+``axi_clk`` port, the chip's synchronous divide-by-2 of     1,886 ps   10 ns
+           ``clk``, rising edges aligned at the ports
+========== ================================================ ========== ===========
+
+Both clocks are timed together, and a path between them is an ordinary
+single-cycle path of 943 ps.  Setup uncertainty is 30 ps and hold uncertainty
+8 ps in both modes, with 5% derates early and late, and 10% on the SRAM macros
+because they have only a typical view.  Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF.  In ``shift`` the tester holds ``scan_en`` and
+``test_mode`` at 1 and drives both clock ports at 100 MHz.
+
+Each partition builds its own tree from its ``clk`` pin.  The top runs a spine
+in the channel under the lane row with a balanced tap to each partition's
+``clk`` pin, and balances its own registers against the partitions' insertion
+delays, so that registers on both sides of a partition pin agree within 30 ps.
+``axi_clk`` has its own small tree at the south edge, balanced to the ``clk``
+registers it exchanges data with.  SRAM clock pins hang on the register tree.
+
+Port budgets count from the mean clock arrival at the level's own registers,
+so the insertion delay of the level's tree is not part of a budget.  The
+equalizer port leaves 943 - 30 - 613 = 300 ps from the clock pin of an
+``eq_*`` register to the pin, for clock-to-output and the output buffer.  The
+chip's clock distribution must deliver ``clk`` to the equalizer aligned with
+the engine's mean register arrival, and the integration notes say so.  The
+top's port registers are held within 30 ps of that mean arrival, which an
+early clock branch for the ``eq_*`` registers would break.

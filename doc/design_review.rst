@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and were given only the
+requirements and the plan.  Each fault below was shown with a worked case.
+The specification carries every fix.  The last column names the test or run
+that must show it, and the status of that test is kept in the run records.
+
+First review
+------------
+
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                    |
++=====+==========+======================================+======================================+===============================+
+| D1  | high     | At eight MACs two symbols share a    | A cycle takes taps k and k+1 of one  | Workload at M = 2, 4 and 8    |
+|     |          | tap in the gradient phase, which     | symbol, with the previous sample     | (``make macs-sweep``), pass   |
+|     |          | needs two error and two sample words | word held in a register: 8 sweeps,   | cycles of each in the run     |
+|     |          | a cycle from single-port buffers.    | 3,867 MAC cycles.                    | records                       |
+|     |          | The pass takes 5,610 + overhead      |                                      |                               |
+|     |          | against 4,360.                       |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D2  | high     | After an orthogonal restart the new  | A restart sets the best energy to    | Bench run ``singular``, case  |
+|     |          | set measures worse than the singular | full scale, restores the starting    | ``singular0``                 |
+|     |          | one, the best-set rule restores the  | step and removes the singular set    |                               |
+|     |          | singular set, and the check fires    | from the best slot, so it can never  |                               |
+|     |          | again for ever.                      | be restored or written back.         |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D3  | high     | ``rst_n`` falls after a clock edge   | The raw reset forces ``smp_ready``   | Bench runs ``reset_load``,    |
+|     |          | with ``smp_valid`` high.             | and every AXI ready and valid output | ``reset_pass``,               |
+|     |          | ``smp_ready`` stays high to the next | low through a gate at once.          | ``reset_axi``                 |
+|     |          | edge, so the source counts a beat    |                                      |                               |
+|     |          | that capture drops.                  |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D4  | medium   | With hxx = c at tap 7 and hyx = c at | The correlation covers every lag     | Bench run ``singular``, case  |
+|     |          | tap 9, y_y(n) = y_x(n-1) and the     | from -7 to +7 and the largest is     | ``singularlag``               |
+|     |          | zero-lag correlation is about 3%.    | tested.                              |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D5  | medium   | The listed tap stages gave four      | An output register beside each bank  | Assertions at each level on   |
+|     |          | cycles, while the lane schedule      | adds E1, so the operand register is  | the stages they hold, and the |
+|     |          | assumes five.                        | at E5.                               | model's check of every pass   |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D6  | medium   | A single-polarization input restarts | Pass and restart limits in           | Bench runs ``singular``       |
+|     |          | the Y taps for ever, and an all-zero | registers, a strict comparison, and  | (``singlepol``) and           |
+|     |          | block loops if the test compares     | a status code at a limit.            | ``levels`` (``allzero``)      |
+|     |          | with greater-or-equal.               |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D7  | medium   | After power-up with no tap writes,   | Unless software has written the      | Bench run ``warmstart`` and   |
+|     |          | 58 of the 60 warm-start words are    | warm-start set, the engine writes    | the four-state reset          |
+|     |          | unknown and the first pass gives X   | the default set before the first     | simulation                    |
+|     |          | outputs.                             | pass.                                |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D8  | medium   | Separate synchronizers let the two   | One synchronizer on ``axi_clk``; the | Bench reset runs, released    |
+|     |          | domains leave reset on different     | ``clk`` domain takes its release     | after an even and after an    |
+|     |          | edges.                               | through one register.                | odd ``clk`` edge              |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D9  | medium   | After stitching, ``scan_out`` has no | The ``func`` constraints give the    | CI placement check and the    |
+|     |          | output delay in ``func``: 16         | scan outputs an output delay on      | early sign-off run of every   |
+|     |          | unconstrained endpoints a level.     | ``clk``.                             | level                         |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D10 | medium   | One feed point a bump reads 2.7%     | Each bump is fed at points across    | The top's drop analysis with  |
+|     |          | of drop at the lanes' power density, | its 16 um pad, with bump rows over   | those sources                 |
+|     |          | over the top's 2.0% share.           | the lanes and M7 straps at the       |                               |
+|     |          |                                      | partitions' pitch.                   |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D11 | medium   | With a minimum input delay of 0 and  | Hold delay cells are allowed between | Hold at FF in the top's       |
+|     |          | only a buffer before an input port   | input pins and their port registers. | sign-off run                  |
+|     |          | register, hold misses by about 6 ps. |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| D12 | medium   | Four banks in a row on the update    | The banks form a 2 x 2 block at the  | Global route of the update    |
+|     |          | partition's north edge leave about   | centre of the north edge, back to    | partition and its layout      |
+|     |          | 7 um for 260 pins and their buffers. | back, every pin facing open core.    | picture                       |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+
+Second review
+-------------
+
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                    |
++=====+==========+======================================+======================================+===============================+
+| R1  | high     | A pass overshoots, the best set is   | The pass after a restore is excluded | Bench run ``singular``, case  |
+|     |          | restored, and the next pass runs the | from the comparison and the          | ``restore``                   |
+|     |          | same set on the same block.  Its     | convergence test, and its candidate  |                               |
+|     |          | energy equals the best, so the best  | (from the halved step) always runs   |                               |
+|     |          | is restored again and the zero       | next.                                |                               |
+|     |          | change reads as convergence.         |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| R2  | medium   | 943 - 30 - 613 leaves 300 ps from    | None: the case counts the top's      | The top's port-register skew  |
+|     |          | the ``clk`` port to the ``eq_*``     | insertion delay into the budget, but | and ``eq_*`` slack after the  |
+|     |          | pins, while a tree balanced to the   | port budgets count from the mean     | clock tree (not built yet)    |
+|     |          | lanes' insertion takes about 230 ps  | clock arrival at the registers.  An  |                               |
+|     |          | before clock-to-output and the       | early branch would move the port     |                               |
+|     |          | output buffer.                       | registers off the mean.  The         |                               |
+|     |          |                                      | integration notes ask the chip to    |                               |
+|     |          |                                      | align the equalizer's clock.         |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| R3  | medium   | At a quarter of the amplitude the    | The starting step shift follows the  | Bench run ``amplitude``,      |
+|     |          | gradient falls by 256 while the      | power exponent (``sh0 = MU_BASE +    | cases at full, half and       |
+|     |          | needed tap change does not, so the   | p``), so the relative step is the    | quarter amplitude             |
+|     |          | first step rounds to nothing and the | same at every amplitude.             |                               |
+|     |          | start taps read as converged.        |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| R4  | medium   | A software tap write during the      | A tap access while the engine is     | Bench run ``axi_busy``        |
+|     |          | filter phase meets a bank read every | busy gets SLVERR and never reaches   |                               |
+|     |          | cycle, and the write, the read or    | the banks.  Busy is decided in the   |                               |
+|     |          | the AXI response must give way with  | ``clk`` domain, and AXI serves one   |                               |
+|     |          | no defined outcome.                  | transaction at a time, so a start    |                               |
+|     |          |                                      | and a tap access are ordered.        |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+

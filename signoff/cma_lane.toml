@@ -1,0 +1,26 @@
+include = "signoff/cma_lane.limits.toml"
+design = "designs/cma_lane.json"
+
+[files]
+synth = "build/cma_lane/1_synth.v"
+odb = "build/cma_lane/6_final.odb"
+gds = "build/cma_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/cma_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cma_lane/shift.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"

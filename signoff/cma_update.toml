@@ -1,0 +1,26 @@
+include = "signoff/cma_update.limits.toml"
+design = "designs/cma_update.json"
+
+[files]
+synth = "build/cma_update/1_synth.v"
+odb = "build/cma_update/6_final.odb"
+gds = "build/cma_update/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/cma_update/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cma_update/shift.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
