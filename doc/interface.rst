@@ -226,7 +226,11 @@ correlation
 write-back sweep
   Streams the best set, one tap index every four cycles, 15 words.
 
-A ``tw_`` read returns ``tw_rvalid`` exactly 4 cycles after ``tw_valid``.
+``sts_settled`` and ``sts_singular`` are one-cycle pulses with ``sts_done``
+and are low otherwise.  A ``tw_`` read returns ``tw_rvalid`` exactly 4 cycles
+after ``tw_valid``.  Regions 0 to 2 are working storage of the engine (the
+correlation phase parks its lag sums in the candidate region), so only region
+3 holds words that software wrote once an acquisition has run.
 The top sends ``tw_`` accesses only between acquisitions.
 
 Clocks between the levels

@@ -3,9 +3,9 @@
 `ifndef CMA_DEFS_VH
 `define CMA_DEFS_VH
 
-// complex MACs per lane: 2, 4 or 8
+// complex MACs per lane: 2, 4 or 8 (2 brings the lane nearest its planned size)
 `ifndef CMA_MACS_PER_LANE
-`define CMA_MACS_PER_LANE 4
+`define CMA_MACS_PER_LANE 2
 `endif
 
 `define CMA_TAPS     15
