@@ -426,7 +426,6 @@ module cma_lane (
     reg  op_first;
     reg  op_last;
     reg  op_taps;
-    reg  op_half;
 
     always @(posedge clk) begin
         if (rst_q) begin
@@ -441,50 +440,24 @@ module cma_lane (
     always @(posedge clk) begin
         op_first <= tap_take ? tap_first : first_d2;
         op_taps <= tap_take;
-        op_half <= tap_half;
-    end
-
-    reg  [111:0] tap_operand;
-    wire         tap_operand_clk;
-
-    cma_clock_gate u_tap_operand_gate (
-        .clk         (clk),
-        .enable      (tap_take),
-        .test_enable (scan_en),
-        .gated_clk   (tap_operand_clk)
-    );
-
-    always @(posedge tap_operand_clk) begin
-        tap_operand <= tap_data_q;
     end
 
     // The lane schedule counts on exactly one register between the tap input
-    // register and the MACs. The check keeps its own copy of the previous
-    // cycle instead of $past or a property, which Icarus and the Yosys Verilog
-    // reader cannot take. Synthesis drops the copy with the assertion.
+    // register and the MACs. Each MAC's A operand register is that register:
+    // it takes its branch of the tap word straight from the input register.
+    // The check keeps its own copy of the previous cycle instead of $past or
+    // a property, which Icarus and the Yosys Verilog reader cannot take.
     reg         tap_take_before;
+    reg         tap_half_before;
     reg [111:0] tap_data_before;
 
     always @(posedge clk) begin
         tap_take_before <= tap_take;
+        tap_half_before <= tap_half;
         tap_data_before <= tap_data_q;
     end
 
-    always @(posedge clk) begin
-        if (!rst_q && tap_take_before) begin
-            tap_operand_follows_pin : assert (tap_operand == tap_data_before);
-        end
-    end
-
-    wire data_operand_clk;
     wire sample_operand_clk;
-
-    cma_clock_gate u_data_operand_gate (
-        .clk         (clk),
-        .enable      (data_d2),
-        .test_enable (scan_en),
-        .gated_clk   (data_operand_clk)
-    );
 
     cma_clock_gate u_sample_operand_gate (
         .clk         (clk),
@@ -523,6 +496,11 @@ module cma_lane (
                 assign corr_b[16*s +: 16] = in_range ? delay_y8[16*DEPTH_Y +: 16] : 16'd0;
             end
 
+            // Branch of the tap word; at two MACs the half picks hxx or hxy,
+            // hyx or hyy
+            wire [1:0]  branch = (MACS == 2) ? {POLAR, tap_half} : BRANCH;
+            wire [27:0] tap_pick = tap_data_q[28*branch +: 28];
+
             // Operand select
             reg [31:0] a_next;
             reg [15:0] b_next;
@@ -540,7 +518,7 @@ module cma_lane (
                 end
                 gradient_high = (MACS == 2) ? sweep_d2[0] : ERROR_HIGH;
                 if (tap_take) begin
-                    a_next = 32'd0;
+                    a_next = {{2{tap_pick[27]}}, tap_pick[27:14], {2{tap_pick[13]}}, tap_pick[13:0]};
                     if ((MACS == 2) ? tap_half : POLAR) begin
                         b_next = filter_sample[31:16];
                     end else begin
@@ -564,20 +542,26 @@ module cma_lane (
             reg [31:0] a_operand;
             reg [15:0] b_operand;
 
-            always @(posedge data_operand_clk) begin
+            always @(posedge sample_operand_clk) begin
                 a_operand <= a_next;
+            end
+
+            wire [1:0]  branch_before = (MACS == 2) ? {POLAR, tap_half_before} : BRANCH;
+            wire [27:0] tap_before = tap_data_before[28*branch_before +: 28];
+
+            always @(posedge clk) begin
+                if (!rst_q && tap_take_before) begin
+                    tap_operand_follows_pin : assert (a_operand == {{2{tap_before[27]}}, tap_before[27:14],
+                                                                    {2{tap_before[13]}}, tap_before[13:0]});
+                end
             end
 
             always @(posedge sample_operand_clk) begin
                 b_operand <= b_next;
             end
 
-            // Branch of the tap word; at two MACs the half picks hxx or hxy,
-            // hyx or hyy
-            wire [1:0]  branch = (MACS == 2) ? {POLAR, op_half} : BRANCH;
-            wire [27:0] tap_word = tap_operand[28*branch +: 28];
-            wire [15:0] a_i = op_taps ? {{2{tap_word[13]}}, tap_word[13:0]} : a_operand[15:0];
-            wire [15:0] a_q = op_taps ? {{2{tap_word[27]}}, tap_word[27:14]} : a_operand[31:16];
+            wire [15:0] a_i = a_operand[15:0];
+            wire [15:0] a_q = a_operand[31:16];
             wire [27:0] acc_i;
             wire [27:0] acc_q;
 

@@ -201,16 +201,15 @@ module cma_lane_stats (
         power_y <= clear ? 32'd0 : power_sum;
     end
 
-    // d^2 from three 24 x 8 slices
-    wire signed [7:0]  modulus_top = modulus[23:16];
-    wire signed [8:0]  modulus_middle = {1'b0, modulus[15:8]};
-    wire signed [8:0]  modulus_bottom = {1'b0, modulus[7:0]};
+    // d^2 from three 12 x 12 slices: d = high * 4096 + low
+    wire signed [11:0] modulus_high = modulus[23:12];
+    wire signed [12:0] modulus_low = {1'b0, modulus[11:0]};
     reg                partial_valid;
     reg                partial_output;
     reg                partial_last;
-    reg  signed [31:0] partial_top;
-    reg  signed [32:0] partial_middle;
-    reg  signed [32:0] partial_bottom;
+    reg  signed [23:0] partial_top;
+    reg  signed [24:0] partial_middle;
+    reg  signed [25:0] partial_bottom;
     wire               partial_clk;
 
     always @(posedge clk) begin
@@ -231,14 +230,14 @@ module cma_lane_stats (
     );
 
     always @(posedge partial_clk) begin
-        partial_top <= modulus * modulus_top;
-        partial_middle <= modulus * modulus_middle;
-        partial_bottom <= modulus * modulus_bottom;
+        partial_top <= modulus_high * modulus_high;
+        partial_middle <= modulus_high * modulus_low;
+        partial_bottom <= modulus_low * modulus_low;
         partial_output <= term_output;
     end
 
-    wire [47:0] modulus_square_sum = {partial_top, 16'd0} + {{7{partial_middle[32]}}, partial_middle, 8'd0}
-                                     + {{15{partial_bottom[32]}}, partial_bottom};
+    wire [47:0] modulus_square_sum = {partial_top, 24'd0} + {{10{partial_middle[24]}}, partial_middle, 13'd0}
+                                     + {{22{partial_bottom[25]}}, partial_bottom};
     reg         square_valid;
     reg         square_output;
     reg         square_last;
