@@ -41,7 +41,7 @@ First review
 +-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
 | D6  | medium   | A single-polarization input restarts | Pass and restart limits in           | Bench runs ``singular``       |
 |     |          | the Y taps for ever, and an all-zero | registers, a strict comparison, and  | (``singlepol``) and           |
-|     |          | block loops if the test compares     | a status code at a limit.            | ``levels`` (``allzero``)      |
+|     |          | block loops if the test compares     | a status code at a limit.            | ``blocks`` (``allzero``)      |
 |     |          | with greater-or-equal.               |                                      |                               |
 +-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
 | D7  | medium   | After power-up with no tap writes,   | Unless software has written the      | Bench run ``warmstart`` and   |
@@ -99,7 +99,7 @@ Second review
 |     |          | first step rounds to nothing and the | same at every amplitude.             |                               |
 |     |          | start taps read as converged.        |                                      |                               |
 +-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
-| R4  | medium   | A software tap write during the      | A tap access while the engine is     | Bench run ``axi_busy``        |
+| R4  | medium   | A software tap write during the      | A tap access while the engine is     | Bench run ``axi``             |
 |     |          | filter phase meets a bank read every | busy gets SLVERR and never reaches   |                               |
 |     |          | cycle, and the write, the read or    | the banks.  Busy is decided in the   |                               |
 |     |          | the AXI response must give way with  | ``clk`` domain, and AXI serves one   |                               |
