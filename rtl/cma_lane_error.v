@@ -276,8 +276,15 @@ module cma_lane_error (
         .gated_clk   (error_clk)
     );
 
+    // One case arm a part: a variable part-select on the left is read
+    // differently by the synthesis front end
     always @(posedge error_clk) begin
-        e_out[16*product_index +: 16] <= error_part;
+        case (product_index)
+            2'd0: e_out[15:0] <= error_part;
+            2'd1: e_out[31:16] <= error_part;
+            2'd2: e_out[47:32] <= error_part;
+            default: e_out[63:48] <= error_part;
+        endcase
     end
 
 endmodule
