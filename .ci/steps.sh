@@ -33,9 +33,8 @@ for level in cma_top cma_lane cma_update; do
         --only lock,design,bench,mutants --out "$out/signoff_$level"
 done
 
-# the lane through global placement, then its floorplan and scan check
+# the lane through global placement, with its floorplan and scan check
 step place_cma_lane make ci-place THREADS="$THREADS"
-step check_cma_lane make check-floorplan THREADS="$THREADS"
 
 # constraints and taps before routing, every level
 step early_cma_lane signoff run signoff/cma_lane.toml -j "$THREADS" \

@@ -24,3 +24,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Partition budgets: every data pin is registered on both sides, so the
+# partition keeps 300 ps of the cycle and the top's wires take 613 ps
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

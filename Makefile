@@ -1,0 +1,98 @@
+# graciosa-cma implementation: synthesis, floorplan and placement of the
+# lane and update partitions and of the top
+
+THREADS ?= 4
+DEFINES ?=
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build
+RTL := rtl
+LEVELS := cma_lane cma_update cma_top
+PARTITIONS := cma_lane cma_update
+
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+YOSYS := yosys -c
+TIME := /usr/bin/time -f '%e s %M kB'
+
+rtl_cma_lane := $(wildcard $(RTL)/cma_lane*.v) $(RTL)/cma_sram_256x64.v $(RTL)/cma_clock_gate.v
+rtl_cma_update := $(wildcard $(RTL)/cma_update*.v) $(RTL)/cma_sram_64x28.v $(RTL)/cma_clock_gate.v
+rtl_cma_top := $(wildcard $(RTL)/*.v)
+headers := $(RTL)/cma_defs.vh
+
+kit := flow/lib/kit.tcl
+common := $(kit) flow/lib/load.tcl
+views_cma_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_ss.lib $(BUILD)/$(p)/$(p)_ff.lib)
+views_typical := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_tt.lib)
+grid_cma_lane := flow/lib/partition_pdn.tcl
+grid_cma_update := flow/lib/partition_pdn.tcl
+grid_cma_top := flow/cma_top/pdn.tcl
+
+.PHONY: all synth floorplan place views lane-sizes ci ci-place check-floorplan $(LEVELS) FORCE
+all: $(LEVELS) views
+synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
+floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_floorplan.odb)
+place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
+views: $(views_cma_top) $(views_typical)
+$(foreach l,$(LEVELS),$(eval $(l): $(BUILD)/$(l)/3_place.odb))
+
+# One stage: $(1) level (or a folder under it), $(2) the file it leaves,
+# $(3) its inputs and $(4) the command. The stamp holds a hash of the inputs
+# and changes only with them.
+define stage
+$(BUILD)/$(1)/$(basename $(2)).stamp: $(filter $(BUILD)/%,$(3)) FORCE
+	@STAMP_SETTINGS='$(THREADS) $$(DEFINES)' flow/lib/stamp.sh $$@ $(3)
+
+$(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).stamp
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@rm -f $$@
+	@echo "$(1): $(basename $(2))"
+	@DESIGN=$(firstword $(subst /, ,$(1))) BUILD_DIR=$(BUILD)/$(1) RTL_DIR=$(RTL) \
+	    RTL_FILES='$(filter %.v,$(rtl_$(firstword $(subst /, ,$(1)))))' DEFINES='$$(DEFINES)' \
+	    $(TIME) -o $(BUILD)/$(1)/logs/$(basename $(2)).time $(4) > $(BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(basename $(2)).log; exit 1; }
+	@cat $(BUILD)/$(1)/logs/$(basename $(2)).time
+endef
+
+define level
+$(call stage,$(1),1_synth.v,$(rtl_$(1)) $(headers) $(kit) flow/lib/synth.tcl flow/$(1)/setup.tcl,$(YOSYS) flow/lib/synth.tcl)
+$(call stage,$(1),2_floorplan.odb,$(BUILD)/$(1)/1_synth.v $(common) flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/scan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(grid_$(1)) flow/$(1)/func.sdc $(views_$(1)),$(OPENROAD) flow/lib/floorplan.tcl)
+$(call stage,$(1),3_1_place_gp.odb,$(BUILD)/$(1)/2_floorplan.odb $(common) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/report.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/func.sdc $(views_$(1)),$(OPENROAD) flow/lib/global_place.tcl)
+$(call stage,$(1),3_place.odb,$(BUILD)/$(1)/3_1_place_gp.odb $(common) flow/lib/detail_place.tcl flow/lib/layout.tcl flow/lib/report.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/func.sdc $(views_$(1)),$(OPENROAD) flow/lib/detail_place.tcl)
+endef
+$(foreach l,$(LEVELS),$(eval $(call level,$(l))))
+
+# Abstract views of a placed partition for the top. Each timing view is
+# written in a session of its own corner. The top's flow reads SS and FF,
+# and sign-off also wants TT.
+define partition_views
+$(call stage,$(1),$(1).lef,$(BUILD)/$(1)/3_place.odb $(common) flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc,$(OPENROAD) flow/lib/abstract.tcl)
+$(call stage,$(1),$(1)_ss.lib,$(BUILD)/$(1)/3_place.odb $(common) flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc,env CORNER=ss $(OPENROAD) flow/lib/abstract.tcl)
+$(call stage,$(1),$(1)_ff.lib,$(BUILD)/$(1)/3_place.odb $(common) flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc,env CORNER=ff $(OPENROAD) flow/lib/abstract.tcl)
+$(call stage,$(1),$(1)_tt.lib,$(BUILD)/$(1)/3_place.odb $(common) flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc,env CORNER=tt $(OPENROAD) flow/lib/abstract.tcl)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
+
+# The lane at 2, 4 and 8 MACs, for its cell count
+lane_sizes := 2 4 8
+define lane_size
+$(call stage,cma_lane/macs_$(1),1_synth.v,$(rtl_cma_lane) $(headers) $(kit) flow/lib/synth.tcl flow/cma_lane/setup.tcl,$(YOSYS) flow/lib/synth.tcl)
+endef
+$(foreach m,$(lane_sizes),$(eval $(call lane_size,$(m))))
+$(foreach m,$(lane_sizes),$(eval $(BUILD)/cma_lane/macs_$(m)/1_synth.v: DEFINES = CMA_MACS_PER_LANE=$(m)))
+lane-sizes: $(foreach m,$(lane_sizes),$(BUILD)/cma_lane/macs_$(m)/1_synth.v)
+	@for m in $(lane_sizes); do printf 'CMA_MACS_PER_LANE=%s  ' $$m; grep -E '^ +[0-9]+ .* cells$$' $(BUILD)/cma_lane/macs_$$m/reports/synth_stat.txt; done
+
+# CI: the lane through global placement, then its floorplan and scan targets
+ci-place: $(BUILD)/cma_lane/3_1_place_gp.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/cma_lane/3_place.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The test command: sign-off of the sources at every level, the lane
+# through global placement with its floorplan check, and the early runs
+ci:
+	THREADS=$(THREADS) bash .ci/steps.sh

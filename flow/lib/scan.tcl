@@ -1,0 +1,231 @@
+# Scan flops and chains. scan_replace does not work on this kit, so flops
+# are swapped and stitched by odb.
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# DFFHQNxN becomes SDFHxN of the same drive and threshold, with SE on the
+# scan enable. The reset synchronizer's flops have an asynchronous reset
+# and no scan twin, so they stay out of the chains.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $scan_enable
+    }
+}
+
+# Equal shares of a list, the first ones one longer
+proc split_even {items count} {
+    set shares {}
+    set total [llength $items]
+    set start 0
+    for {set i 0} {$i < $count} {incr i} {
+        set size [expr {$total / $count + ($i < $total % $count)}]
+        lappend shares [lrange $items $start [expr {$start + $size - 1}]]
+        incr start $size
+    }
+    return $shares
+}
+
+# Chains by location: flops are cut by x into one stripe per chain, and
+# each stripe is walked north along its west half and back south along its
+# east half, so a chain starts and ends near the south edge.
+proc order_by_location {flops count} {
+    set placed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $x $y]
+    }
+    set chains {}
+    foreach stripe [split_even [lsort -integer -index 1 $placed] $count] {
+        lassign [split_even $stripe 2] west east
+        set chain {}
+        foreach entry [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]] {
+            lappend chain [lindex $entry 0]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# Join a list of flops head to tail: the first takes SI from net and the
+# net of the last QN is returned.
+proc link_flops {net flops} {
+    foreach inst $flops {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    return $net
+}
+
+# The RTL ties each scan output low. Drop the tie and drive the port from
+# the chain's last flop instead.
+proc drive_scan_output {port net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set old [$bterm getNet]
+    set tie [signal_driver $old]
+    if {$tie ne ""} {
+        set inst [$tie getInst]
+        odb::dbInst_destroy $inst
+    }
+    $bterm disconnect
+    $bterm connect $net
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
+
+# One line a stage, counted from scan_in, with the instance named as in
+# the netlist. SDFH shifts through QN, so every stage inverts. At the top a
+# line with a fourth word is a whole partition, whose own file lists its
+# stages.
+proc write_chains {file chains} {
+    set out [open $file w]
+    puts $out "# chain position instance \[partition\]"
+    set index 0
+    foreach chain $chains {
+        set position 0
+        foreach inst $chain {
+            set line "$index $position [string map {\\ {}} [$inst getName]]"
+            if {[[$inst getMaster] isBlock]} {
+                append line " [[$inst getMaster] getName]"
+            }
+            puts $out $line
+            incr position
+        }
+        incr index
+    }
+    close $out
+}
+
+# A partition's own chains, from scan_in[i] to scan_out[i]
+proc stitch_partition_chains {count file} {
+    set block [ord::get_db_block]
+    set chains [order_by_location [scan_flops] $count]
+    set index 0
+    foreach chain $chains {
+        set head [[$block findBTerm scan_in\[$index\]] getNet]
+        drive_scan_output scan_out\[$index\] [link_flops $head $chain]
+        incr index
+    }
+    write_chains $file $chains
+    return $chains
+}
+
+# The port that clocks a flop, through clock gates and buffers
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [[signal_driver $net] getInst]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Top chains: scan_in[i], the top's axi_clk flops, a lockup latch, the
+# top's clk flops, then the partitions as the RTL chains them (lanes 0 to
+# 3 and the update partition) out to scan_out[i].
+proc stitch_top_chains {count file} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set latch [$db findMaster DLLx1_ASAP7_75t_L]
+    set axi_clock [[$block findBTerm axi_clk] getNet]
+    set axi_flops {}
+    set clk_flops {}
+    foreach inst [scan_flops] {
+        if {[clock_source $inst] eq "axi_clk"} {
+            lappend axi_flops $inst
+        } else {
+            lappend clk_flops $inst
+        }
+    }
+    set axi_chains [order_by_location $axi_flops $count]
+    set clk_chains [order_by_location $clk_flops $count]
+    set chains {}
+    for {set index 0} {$index < $count} {incr index} {
+        set head [[$block findBTerm scan_in\[$index\]] getNet]
+        set partition_pins {}
+        foreach iterm [$head getITerms] {
+            $iterm disconnect
+            lappend partition_pins $iterm
+        }
+        set axi_chain [lindex $axi_chains $index]
+        set clk_chain [lindex $clk_chains $index]
+        set net [link_flops $head $axi_chain]
+        set chain $axi_chain
+
+        # The lockup latch holds the last axi_clk stage through the high
+        # phase of axi_clk, so the clk flop after it cannot race it.
+        if {[llength $axi_chain] && [llength $clk_chain]} {
+            set lockup [odb::dbInst_create $block $latch scan_lockup_$index]
+            $lockup setLocation {*}[[lindex $axi_chain end] getLocation]
+            $lockup setPlacementStatus PLACED
+            [$lockup findITerm D] connect $net
+            [$lockup findITerm CLK] connect $axi_clock
+            set net [odb::dbNet_create $block scan_lockup_$index]
+            [$lockup findITerm Q] connect $net
+            lappend chain $lockup
+        }
+
+        set net [link_flops $net $clk_chain]
+        lappend chain {*}$clk_chain
+        foreach iterm $partition_pins {
+            $iterm connect $net
+        }
+
+        # then the partitions, in the order the RTL chains them
+        while {[llength $partition_pins] == 1} {
+            set partition [[lindex $partition_pins 0] getInst]
+            lappend chain $partition
+            set net [[$partition findITerm scan_out\[$index\]] getNet]
+            set partition_pins {}
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "scan_in\[$index\]"} {
+                    lappend partition_pins $iterm
+                }
+            }
+        }
+        lappend chains $chain
+    }
+    write_chains $file $chains
+}
+
+proc stitch_scan_chains {count file} {
+    global partitions
+    if {[llength $partitions]} {
+        stitch_top_chains $count $file
+    } else {
+        stitch_partition_chains $count $file
+    }
+}
