@@ -96,3 +96,18 @@ check-floorplan: $(BUILD)/cma_lane/3_place.odb
 # through global placement with its floorplan check, and the early runs
 ci:
 	THREADS=$(THREADS) bash .ci/steps.sh
+
+# Layout pictures of the placed levels, committed in runs/
+kit_lef := $(FLOW_HOME)/platforms/asap7/lef
+picture_lefs := $(kit_lef)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(kit_lef)/fakeram_256x64.lef $(kit_lef)/fakeram7_64x28.lef
+picture_lefs_cma_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: $(foreach l,$(LEVELS),runs/$(l)_place.png)
+
+runs/%_place.png: $(BUILD)/%/3_place.odb scripts/write_def.tcl scripts/layout_png.py
+	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$*/3_place.def $@ --width 1200 \
+	    $(foreach f,$(picture_lefs) $(picture_lefs_$*),--lef $(f)) >> $(BUILD)/$*/logs/picture.log 2>&1

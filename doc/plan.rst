@@ -18,13 +18,13 @@ in the interface specification, which this document does not repeat.
 Levels
 ------
 
-============ ============= =========== ========================= ======================
-Level        Module        Instances   Memories                  Cells (plan estimate)
-============ ============= =========== ========================= ======================
-top          ``cma_top``   1           none                      12,000 of its own
-lane         ``cma_lane``  4           2 x ``fakeram_256x64``    22,000
-update       ``cma_update`` 1          4 x ``fakeram7_64x28``    20,000
-============ ============= =========== ========================= ======================
+============ ============== =========== ========================= ======================
+Level        Module         Instances   Memories                  Cells (plan estimate)
+============ ============== =========== ========================= ======================
+top          ``cma_top``    1           none                      12,000 of its own
+lane         ``cma_lane``   4           2 x ``fakeram_256x64``    22,000
+update       ``cma_update`` 1           4 x ``fakeram7_64x28``    20,000
+============ ============== =========== ========================= ======================
 
 The sizing parameter is the number of complex MACs per lane, the macro
 ``CMA_MACS_PER_LANE`` in ``rtl/cma_defs.vh`` (planned 4, accepted 2, 4 and 8).
@@ -344,13 +344,13 @@ unknown to software.
 Clocks and modes
 ----------------
 
-========== ================================================ ========== ===========
-Clock      Source                                           ``func``   ``shift``
-========== ================================================ ========== ===========
-``clk``    port, core clock                                 943 ps     10 ns
-``axi_clk`` port, the chip's synchronous divide-by-2 of     1,886 ps   10 ns
-           ``clk``, rising edges aligned at the ports
-========== ================================================ ========== ===========
+=========== ================================================ ========== ===========
+Clock       Source                                           ``func``   ``shift``
+=========== ================================================ ========== ===========
+``clk``     port, core clock                                 943 ps     10 ns
+``axi_clk`` port, the chip's synchronous divide-by-2 of      1,886 ps   10 ns
+            ``clk``, rising edges aligned at the ports
+=========== ================================================ ========== ===========
 
 Both clocks are timed together, and a path between them is an ordinary
 single-cycle path of 943 ps.  Setup uncertainty is 30 ps and hold uncertainty
@@ -374,3 +374,105 @@ chip's clock distribution must deliver ``clk`` to the equalizer aligned with
 the engine's mean register arrival, and the integration notes say so.  The
 top's port registers are held within 30 ps of that mean arrival, which an
 early clock branch for the ``eq_*`` registers would break.
+
+Sizing
+------
+
+The first synthesis of the lane (Yosys with ABC on the LVT SS libraries, the
+SRAMs as black boxes) decided the MAC count.  The flow's own synthesis, with
+Booth multipliers, Kogge-Stone carries and delay-driven mapping, counts more
+cells and confirms the choice.
+
+====== ======================= ====================== ============
+M      Yosys and ABC (cells)   Flow synthesis (cells) Pass limit
+====== ======================= ====================== ============
+2      21,717                  26,894                 15,880
+4      29,524                  37,039                 8,200
+8      45,681                  56,211                 4,360
+====== ======================= ====================== ============
+
+M = 2 brings the lane nearest its planned 22,000 cells, so
+``CMA_MACS_PER_LANE`` is 2.  A pass then takes 14,996 cycles from one filter
+phase to the next, 884 under its limit.  The update partition synthesizes to
+9,138 cells and the top's own logic to 7,021, well under the plan's estimates
+of 20,000 and 12,000, because the plan assumed about 0.10 um2 a cell and
+wider arithmetic.  No logic is added to reach a size.
+
+Floorplan
+---------
+
+Aspect ratios are width to height.  Utilization counts standard cells with
+scan flops, taps and macros over the core, measured on the placed database
+before timing repair.
+
+=========== ==================== ==================== ============== ======
+Level       Die (um)             Core (um)            Utilization    Pins
+=========== ==================== ==================== ============== ======
+lane        123.12 x 82.08       120.42 x 79.38       51.7% (52%)    286
+update      58.32 x 58.32        55.62 x 55.62        55.7% (55%)    457
+top         528.12 x 264.06      522.72 x 258.66      set by the row 269
+=========== ==================== ==================== ============== ======
+
+The lane is wider than the plan's 102 x 68 um because it has more cells than
+the plan's area estimate.  The top follows the lane row: four lanes of
+123.12 um with three channels of 10.04 um fill the core's width, and the 2:1
+outline sets the height.
+
+In the lane the sample buffer sits in the north-west corner, mirrored so that
+its pins face east into the core, and the error buffer in the north-east
+corner in R0 with its pins facing west.  The error unit has a fence just west
+of the error buffer at half density, which leaves room for the late change.
+The MACs and the sample window fill the middle, and all 286 pins are on the
+south edge (0.43 um a pin), with ``grd_`` at the middle so that lanes 0 and 3,
+and lanes 1 and 2, are equally far from the update partition.
+
+In the update partition the four tap banks form a 2 x 2 block at the centre
+of the north edge, the west column in R0 and the east column in MY, back to
+back, so every bank's pins face open core.  The north edge carries ``tap_``,
+``grd1_``, ``grd2_`` and ``clk`` (184 pins on 58 um), the west edge ``grd0_``,
+the east edge ``grd3_``, and the south edge ``seq_``, ``cfg_``, ``sts_``,
+``tw_``, reset and scan.
+
+In the top the lanes sit in a row along the north edge, all in R0, and the
+update partition is centred 10.26 um below the row.  Capture is fenced at the
+west edge below lane 0, the equalizer port unit at the east edge, the register
+file and AXI slave at the south edge below the update partition, and the
+sequencer beside the update partition's west edge.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: 424 ps on ``smp_*``, 613 ps on
+``eq_*``, 755 ps of ``axi_clk`` on ``s_axi_*``, ``done`` and ``irq``, 377 ps
+(40% of ``clk``) on the scan ports in ``func`` and 4.0 ns on every port in
+``shift``, with minimum delays of 0, all from the mean clock arrival at the
+registers.
+
+Every partition data pin is registered on both sides.  Inside the partition an
+input needs a pin buffer (about 40 ps), up to 120 ps of hold cells and the
+flop's setup (31 ps), 191 ps in all, and an output needs clock-to-output
+(75 ps), a buffer and a short wire, about 135 ps.  The partitions therefore
+keep 300 ps of each pin path after the 30 ps uncertainty, and every pin gets
+an input and output delay of 613 ps (65%) with a minimum of 0.  That leaves the
+top 75 ps of clock-to-output, 30 ps of skew and up to 508 ps of wire, which
+covers the longest hop of the tap broadcast (about 200 um).
+
+Power
+-----
+
+The 3% static drop is shared as 2.0% for the top and 1.0% inside each
+partition, because the drops of the two levels add.  The partitions have M1
+and M2 rails, M5 and M6 straps and supply pins on M6.  The top distributes
+power on M8 and M9 with M7 straps that cross each partition at about its own
+strap pitch, fed at modelled bumps on a 50 um pitch for each rail, each bump
+given as feed points across its 16 um pad.  For the analysis each 256x64 takes
+2.0 mW and each 64x28 0.6 mW.
+
+Scan
+----
+
+Every register is a scan flop except the two reset synchronizer flops.  Each
+level has 16 chains, stitched by location after global placement.  The top's
+chains run through its own segment, then lanes 0 to 3 and the update
+partition, to ``scan_out``.  The scan ports are in the RTL of every level, so
+the abstract views and the RTL agree.
