@@ -111,3 +111,8 @@ runs/%_place.png: $(BUILD)/%/3_place.odb scripts/write_def.tcl scripts/layout_pn
 	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$*/3_place.def $@ --width 1200 \
 	    $(foreach f,$(picture_lefs) $(picture_lefs_$*),--lef $(f)) >> $(BUILD)/$*/logs/picture.log 2>&1
+
+# The workload at 2, 4 and 8 MACs per lane, with the pass cycles of each
+.PHONY: macs-sweep
+macs-sweep:
+	bash scripts/macs_sweep.sh
