@@ -4,7 +4,8 @@ set -eu
 out=build/macs_sweep
 mkdir -p "$out"
 files=$(python3 -c "import json; d = json.load(open('designs/cma_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
-printf '%-6s %-12s %-12s %s\n' macs pass_cycles load_cycles limit > "$out/table.txt"
+echo '# workload pass and load cycles by MACs per lane, written by scripts/macs_sweep.sh (make macs-sweep)' > "$out/table.txt"
+printf '%-6s %-12s %-12s %s\n' macs pass_cycles load_cycles limit >> "$out/table.txt"
 for macs in 2 4 8; do
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl \
         -DCMA_MACS_PER_LANE=$macs --top-module cma_tb -Mdir "$out/obj_$macs" -j 4 \
