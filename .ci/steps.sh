@@ -4,47 +4,52 @@ set -u
 THREADS="${THREADS:-4}"
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.status
+
+# one step in the background: its log and its exit status
+start() {
+    local name="$1"
+    shift
+    ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
+}
+
+# the model, then the sign-off of the sources at every level and the lane
+# through global placement, side by side
+start model python3 model/check_model.py
+for level in cma_top cma_lane cma_update; do
+    start "signoff_$level" signoff run "signoff/$level.toml" -j "$THREADS" \
+        --only lock,design,bench,mutants --out "$out/signoff_$level"
+done
+start place_cma_lane make ci-place THREADS="$THREADS"
+start synth_others make build/cma_update/1_synth.v build/cma_top/1_synth.v THREADS="$THREADS"
+wait
+
+# constraints and taps before routing, every level
+start early_cma_lane signoff run signoff/cma_lane.toml -j "$THREADS" \
+    --early build/cma_lane/3_1_place_gp.odb --out "$out/early_cma_lane"
+start early_cma_update signoff run signoff/cma_update.toml -j "$THREADS" \
+    --early build/cma_update/1_synth.v --out "$out/early_cma_update"
+start early_cma_top signoff run signoff/cma_top.toml -j "$THREADS" \
+    --early build/cma_top/1_synth.v --out "$out/early_cma_top"
+wait
+
 passed=0
 failed=0
 failures=""
-
-step() {
-    local name="$1"
-    shift
+for name in model signoff_cma_top signoff_cma_lane signoff_cma_update place_cma_lane synth_others \
+    early_cma_lane early_cma_update early_cma_top; do
     echo "=== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
+    status=$(cat "$out/$name.status" 2> /dev/null || echo missing)
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        tail -3 "$out/$name.log"
-        echo "--- $name: pass"
+        tail -4 "$out/$name.log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
         tail -30 "$out/$name.log"
-        echo "--- $name: FAIL"
+        echo "--- $name: FAIL ($status)"
     fi
-}
-
-# model
-step model python3 model/check_model.py
-
-# sources at every level: design, bench, mutants
-for level in cma_top cma_lane cma_update; do
-    step "signoff_$level" signoff run "signoff/$level.toml" -j "$THREADS" \
-        --only lock,design,bench,mutants --out "$out/signoff_$level"
 done
-
-# the lane through global placement, with its floorplan and scan check
-step place_cma_lane make ci-place THREADS="$THREADS"
-
-# constraints and taps before routing, every level
-step early_cma_lane signoff run signoff/cma_lane.toml -j "$THREADS" \
-    --early build/cma_lane/3_1_place_gp.odb --out "$out/early_cma_lane"
-step synth_cma_update make build/cma_update/1_synth.v THREADS="$THREADS"
-step early_cma_update signoff run signoff/cma_update.toml -j "$THREADS" \
-    --early build/cma_update/1_synth.v --out "$out/early_cma_update"
-step synth_cma_top make build/cma_top/1_synth.v THREADS="$THREADS"
-step early_cma_top signoff run signoff/cma_top.toml -j "$THREADS" \
-    --early build/cma_top/1_synth.v --out "$out/early_cma_top"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

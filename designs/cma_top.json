@@ -76,7 +76,9 @@
   "model": "model/cma_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "cma_lane",
+    "cma_update"
   ],
   "platform": "asap7",
   "flow": {

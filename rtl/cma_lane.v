@@ -466,6 +466,23 @@ module cma_lane (
         .gated_clk   (sample_operand_clk)
     );
 
+    // Three more copies of every B operand, so that each register bit drives
+    // one MAC slice. Each copy has its own clock gate, because synthesis
+    // would otherwise merge the copies back into one register.
+    wire [2:0] b_copy_clk;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : b_copy_gate
+            cma_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (op_load),
+                .test_enable (scan_en),
+                .gated_clk   (b_copy_clk[c])
+            );
+        end
+    endgenerate
+
     // MAC array
     wire [56*MACS-1:0] acc_flat;
 
@@ -560,24 +577,37 @@ module cma_lane (
                 b_operand <= b_next;
             end
 
+            wire [63:0] b_copies;
+
+            assign b_copies[15:0] = b_operand;
+
+            for (c = 0; c < 3; c = c + 1) begin : b_copy
+                reg [15:0] value;
+
+                always @(posedge b_copy_clk[c]) begin
+                    value <= b_next;
+                end
+
+                assign b_copies[16*c+16 +: 16] = value;
+            end
+
             wire [15:0] a_i = a_operand[15:0];
             wire [15:0] a_q = a_operand[31:16];
             wire [27:0] acc_i;
             wire [27:0] acc_q;
 
             cma_lane_mac u_mac (
-                .clk     (clk),
-                .rst     (rst_q),
-                .scan_en (scan_en),
-                .valid   (op_valid),
-                .first   (op_first),
-                .conj    (!op_taps),
-                .a_i     (a_i),
-                .a_q     (a_q),
-                .b_i     (b_operand[7:0]),
-                .b_q     (b_operand[15:8]),
-                .acc_i   (acc_i),
-                .acc_q   (acc_q)
+                .clk      (clk),
+                .rst      (rst_q),
+                .scan_en  (scan_en),
+                .valid    (op_valid),
+                .first    (op_first),
+                .conj     (!op_taps),
+                .a_i      (a_i),
+                .a_q      (a_q),
+                .b_copies (b_copies),
+                .acc_i    (acc_i),
+                .acc_q    (acc_q)
             );
 
             assign acc_flat[56*j +: 56] = {acc_q, acc_i};

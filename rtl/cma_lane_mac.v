@@ -1,4 +1,4 @@
-// Complex MAC of the lane: 16 x 8 complex multiply over two stages, then a saturating accumulator
+// Complex MAC of the lane: 16 x 8 complex multiply from 8 x 8 slices, then a saturating accumulator
 
 module cma_lane_mac (
     input  wire               clk,
@@ -9,20 +9,38 @@ module cma_lane_mac (
     input  wire               conj,
     input  wire signed [15:0] a_i,
     input  wire signed [15:0] a_q,
-    input  wire signed [7:0]  b_i,
-    input  wire signed [7:0]  b_q,
+    input  wire        [63:0] b_copies,
     output reg  signed [27:0] acc_i,
     output reg  signed [27:0] acc_q
 );
 
-    // Partial products
+    // B comes in four copies (I in 7:0, Q in 15:8 of each), so that every
+    // operand bit drives one slice
+    wire signed [7:0] b_i_real_high = b_copies[7:0];
+    wire signed [7:0] b_q_real_high = b_copies[15:8];
+    wire signed [7:0] b_i_real_low = b_copies[23:16];
+    wire signed [7:0] b_q_real_low = b_copies[31:24];
+    wire signed [7:0] b_i_imaginary_high = b_copies[39:32];
+    wire signed [7:0] b_q_imaginary_high = b_copies[47:40];
+    wire signed [7:0] b_i_imaginary_low = b_copies[55:48];
+    wire signed [7:0] b_q_imaginary_low = b_copies[63:56];
+
+    // 8 x 8 slices: A = high * 256 + low, with the low byte unsigned
+    wire signed [7:0] a_i_high = a_i[15:8];
+    wire signed [8:0] a_i_low = {1'b0, a_i[7:0]};
+    wire signed [7:0] a_q_high = a_q[15:8];
+    wire signed [8:0] a_q_low = {1'b0, a_q[7:0]};
     reg               product_valid;
     reg               product_first;
     reg               product_conj;
-    reg signed [23:0] product_ii;
-    reg signed [23:0] product_qq;
-    reg signed [23:0] product_iq;
-    reg signed [23:0] product_qi;
+    reg signed [15:0] product_ii_high;
+    reg signed [16:0] product_ii_low;
+    reg signed [15:0] product_qq_high;
+    reg signed [16:0] product_qq_low;
+    reg signed [15:0] product_iq_high;
+    reg signed [16:0] product_iq_low;
+    reg signed [15:0] product_qi_high;
+    reg signed [16:0] product_qi_low;
     wire              product_clk;
 
     cma_clock_gate u_product_gate (
@@ -43,18 +61,26 @@ module cma_lane_mac (
     always @(posedge product_clk) begin
         product_first <= first;
         product_conj <= conj;
-        product_ii <= a_i * b_i;
-        product_qq <= a_q * b_q;
-        product_iq <= a_i * b_q;
-        product_qi <= a_q * b_i;
+        product_ii_high <= a_i_high * b_i_real_high;
+        product_ii_low <= a_i_low * b_i_real_low;
+        product_qq_high <= a_q_high * b_q_real_high;
+        product_qq_low <= a_q_low * b_q_real_low;
+        product_iq_high <= a_i_high * b_q_imaginary_high;
+        product_iq_low <= a_i_low * b_q_imaginary_low;
+        product_qi_high <= a_q_high * b_i_imaginary_high;
+        product_qi_low <= a_q_low * b_i_imaginary_low;
     end
 
-    // Complex product, B conjugated on request
-    reg               complex_valid;
-    reg               complex_first;
-    reg signed [24:0] complex_i;
-    reg signed [24:0] complex_q;
-    wire              complex_clk;
+    // Complex product from the slices, B conjugated on request
+    wire signed [24:0] product_ii = {product_ii_high[15], product_ii_high, 8'd0} + {{8{product_ii_low[16]}}, product_ii_low};
+    wire signed [24:0] product_qq = {product_qq_high[15], product_qq_high, 8'd0} + {{8{product_qq_low[16]}}, product_qq_low};
+    wire signed [24:0] product_iq = {product_iq_high[15], product_iq_high, 8'd0} + {{8{product_iq_low[16]}}, product_iq_low};
+    wire signed [24:0] product_qi = {product_qi_high[15], product_qi_high, 8'd0} + {{8{product_qi_low[16]}}, product_qi_low};
+    reg                complex_valid;
+    reg                complex_first;
+    reg  signed [24:0] complex_i;
+    reg  signed [24:0] complex_q;
+    wire               complex_clk;
 
     cma_clock_gate u_complex_gate (
         .clk         (clk),

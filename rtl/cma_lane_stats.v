@@ -57,15 +57,17 @@ module cma_lane_stats (
         end
     end
 
-    // Squares from two 16 x 8 slices
+    // Squares from 8 x 8 slices: y = high * 256 + low, with the low byte unsigned
     wire signed [15:0] y_square_in = y_hold[15:0];
     wire signed [7:0]  y_square_high = y_square_in[15:8];
     wire signed [8:0]  y_square_low = {1'b0, y_square_in[7:0]};
+    wire        [7:0]  y_square_low_bits = y_square_in[7:0];
     reg                y_slice_valid;
     reg                y_slice_last;
     reg  [1:0]         y_slice_index;
-    reg  signed [23:0] y_slice_high;
-    reg  signed [24:0] y_slice_low;
+    reg  signed [15:0] y_slice_high;
+    reg  signed [16:0] y_slice_cross;
+    reg         [15:0] y_slice_low;
     wire               y_slice_clk;
 
     always @(posedge clk) begin
@@ -86,12 +88,13 @@ module cma_lane_stats (
     );
 
     always @(posedge y_slice_clk) begin
-        y_slice_high <= y_square_in * y_square_high;
-        y_slice_low <= y_square_in * y_square_low;
+        y_slice_high <= y_square_high * y_square_high;
+        y_slice_cross <= y_square_high * y_square_low;
+        y_slice_low <= y_square_low_bits * y_square_low_bits;
         y_slice_index <= y_part;
     end
 
-    wire [31:0] y_square_sum = {y_slice_high, 8'd0} + {{7{y_slice_low[24]}}, y_slice_low};
+    wire [31:0] y_square_sum = {y_slice_high, 16'd0} + {{6{y_slice_cross[16]}}, y_slice_cross, 9'd0} + {16'd0, y_slice_low};
     reg         y_square_valid;
     reg         y_square_last;
     reg  [1:0]  y_square_index;
@@ -131,6 +134,7 @@ module cma_lane_stats (
     wire [31:0]        y_pair = y_square_first + y_square;
     wire signed [32:0] excess = {2'b00, y_square_first} + {2'b00, y_square} - {9'd0, r2};
     wire signed [24:0] scaled = excess[32:8];
+    wire signed [23:0] modulus_next = (scaled[24] != scaled[23]) ? {scaled[24], {23{~scaled[24]}}} : scaled[23:0];
     wire               y_first_clk;
     wire               term_clk;
 
@@ -165,11 +169,37 @@ module cma_lane_stats (
     always @(posedge term_clk) begin
         term <= y_pair[31:8];
         term_output <= y_square_index[1];
-        if (scaled[24] != scaled[23]) begin
-            modulus <= {scaled[24], {23{~scaled[24]}}};
-        end else begin
-            modulus <= scaled[23:0];
-        end
+        modulus <= modulus_next;
+    end
+
+    // Two more copies of d feed the cross slices, so that every register bit
+    // drives one slice. Each copy has its own clock gate, because synthesis
+    // would otherwise merge the copies back into one register.
+    reg  signed [23:0] modulus_left;
+    reg  signed [23:0] modulus_right;
+    wire               modulus_left_clk;
+    wire               modulus_right_clk;
+
+    cma_clock_gate u_modulus_left_gate (
+        .clk         (clk),
+        .enable      (y_square_valid && y_square_index[0]),
+        .test_enable (scan_en),
+        .gated_clk   (modulus_left_clk)
+    );
+
+    cma_clock_gate u_modulus_right_gate (
+        .clk         (clk),
+        .enable      (y_square_valid && y_square_index[0]),
+        .test_enable (scan_en),
+        .gated_clk   (modulus_right_clk)
+    );
+
+    always @(posedge modulus_left_clk) begin
+        modulus_left <= modulus_next;
+    end
+
+    always @(posedge modulus_right_clk) begin
+        modulus_right <= modulus_next;
     end
 
     // Output powers
@@ -201,15 +231,27 @@ module cma_lane_stats (
         power_y <= clear ? 32'd0 : power_sum;
     end
 
-    // d^2 from three 12 x 12 slices: d = high * 4096 + low
-    wire signed [11:0] modulus_high = modulus[23:12];
-    wire signed [12:0] modulus_low = {1'b0, modulus[11:0]};
+    // d^2 from six 8 x 8 slices: d = top * 65536 + middle * 256 + bottom,
+    // with the two low bytes unsigned. The squares read modulus, and the cross
+    // slices take one byte from each copy, in rotation.
+    wire signed [7:0]  square_top = modulus[23:16];
+    wire        [7:0]  square_middle = modulus[15:8];
+    wire        [7:0]  square_bottom = modulus[7:0];
+    wire signed [7:0]  left_top = modulus_left[23:16];
+    wire        [7:0]  left_middle = modulus_left[15:8];
+    wire signed [8:0]  left_bottom = {1'b0, modulus_left[7:0]};
+    wire signed [7:0]  right_top = modulus_right[23:16];
+    wire signed [8:0]  right_middle = {1'b0, modulus_right[15:8]};
+    wire        [7:0]  right_bottom = modulus_right[7:0];
     reg                partial_valid;
     reg                partial_output;
     reg                partial_last;
-    reg  signed [23:0] partial_top;
-    reg  signed [24:0] partial_middle;
-    reg  signed [25:0] partial_bottom;
+    reg  signed [15:0] partial_top_top;
+    reg  signed [16:0] partial_top_middle;
+    reg  signed [16:0] partial_top_bottom;
+    reg         [15:0] partial_middle_middle;
+    reg         [15:0] partial_middle_bottom;
+    reg         [15:0] partial_bottom_bottom;
     wire               partial_clk;
 
     always @(posedge clk) begin
@@ -230,14 +272,22 @@ module cma_lane_stats (
     );
 
     always @(posedge partial_clk) begin
-        partial_top <= modulus_high * modulus_high;
-        partial_middle <= modulus_high * modulus_low;
-        partial_bottom <= modulus_low * modulus_low;
+        partial_top_top <= square_top * square_top;
+        partial_top_middle <= left_top * right_middle;
+        partial_top_bottom <= right_top * left_bottom;
+        partial_middle_middle <= square_middle * square_middle;
+        partial_middle_bottom <= left_middle * right_bottom;
+        partial_bottom_bottom <= square_bottom * square_bottom;
         partial_output <= term_output;
     end
 
-    wire [47:0] modulus_square_sum = {partial_top, 24'd0} + {{10{partial_middle[24]}}, partial_middle, 13'd0}
-                                     + {{22{partial_bottom[25]}}, partial_bottom};
+    // The cross terms appear twice, so they enter one bit further up
+    wire [47:0] modulus_square_sum = {partial_top_top, 32'd0}
+                                     + {{6{partial_top_middle[16]}}, partial_top_middle, 25'd0}
+                                     + {{14{partial_top_bottom[16]}}, partial_top_bottom, 17'd0}
+                                     + {16'd0, partial_middle_middle, 16'd0}
+                                     + {23'd0, partial_middle_bottom, 9'd0}
+                                     + {32'd0, partial_bottom_bottom};
     reg         square_valid;
     reg         square_output;
     reg         square_last;
