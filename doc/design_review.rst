@@ -106,3 +106,26 @@ Second review
 |     |          | no defined outcome.                  | transaction at a time, so a start    |                               |
 |     |          |                                      | and a tap access are ordered.        |                               |
 +-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+
+Found in the reference model
+----------------------------
+
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                    |
++=====+==========+======================================+======================================+===============================+
+| M1  | high     | With the pass energy as a sum of     | The pass energy is the CMA cost, the | Bench runs ``singular``       |
+|     |          | ``|e|^2``, each term carries         | sum of ``(dx^2 + dy^2) >> 14``.      | (case ``restore``) and        |
+|     |          | ``|y|^2``, so a step that shrinks    | The same twelve blocks then          | ``blocks`` (case              |
+|     |          | the outputs reads as a gain.  On     | converged in 5 to 17 passes.         | ``fullscale``)                |
+|     |          | twelve trial blocks the next correct |                                      |                               |
+|     |          | step was judged worse, the best set  |                                      |                               |
+|     |          | was restored to the halving limit,   |                                      |                               |
+|     |          | and QPSK settled at a dispersion of  |                                      |                               |
+|     |          | 0.25 to 0.33 instead of 0.013.       |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| M2  | low      | Below about a quarter of the nominal | None: the 14-bit taps reach a gain   | Bench run ``amplitude``, case |
+|     |          | amplitude (p at most 7) the centre   | of 2 at most.  The block still       | ``amplitude_quarter``         |
+|     |          | tap clamps at 8,191, so the outputs  | converges, to taps within 1% of the  |                               |
+|     |          | start below their target and the     | full-amplitude set.                  |                               |
+|     |          | block takes 23 passes instead of 13. |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
