@@ -18,14 +18,14 @@ routing, GDS and the sign-off runs of the layout are the next work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps | placed WNS: lane LANE_WNS ps, update +33 ps, top +4 ps (ideal clocks) | `place-1` |
+| Core clock at SS | 943 ps | placed WNS: lane +5.7 ps, update +33.1 ps, top +3.3 ps (ideal clocks) | `place-1` |
 | Hold at FF | met | not yet measured after a clock tree | |
-| Cells placed | about 120,000 | PLACED_CELLS (4 lanes, update, top) | `place-1` |
+| Cells placed | about 120,000 | 129,239: 4 x 28,044 (lane), 9,277 (update), 7,786 (top), taps aside | `place-1` |
 | SRAMs | 12 | 12 (8 x 256x64, 4 x 64x28) | `place-1` |
-| MACs per lane | 2 to 8, nearest 22,000 lane cells | 2 (lane 26,894 cells at synthesis) | `synth-1` |
+| MACs per lane | 2 to 8, nearest 22,000 lane cells | 2 (lane 21,717 cells at first synthesis) | `synth-1` |
 | Pass cycles | at most 30,720 / M + 520 = 15,880 | 14,996 | bench `workload` |
 | Load cycles | 1,024 | 1,024 | bench `workload` |
-| SLVT share | at most 32% | lane 17.7%, update 9.0%, top 8.1% | `place-1` |
+| SLVT share | at most 32% | lane 10.4%, update 9.0%, top 8.0% | `place-1` |
 | Lane outline | 1.5:1 at 52% | 123.12 x 82.08 um at 51.7% | `place-1` |
 | Update outline | square at 55% | 58.32 x 58.32 um at 55.7% | `place-1` |
 | Top outline | 2:1 | 528.12 x 264.06 um | `place-1` |
