@@ -68,7 +68,8 @@
       "+test=blocks",
       "+test=singular",
       "+test=warmstart",
-      "+test=amplitude"
+      "+test=amplitude",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

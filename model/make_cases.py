@@ -14,6 +14,7 @@ DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
 
 NOMINAL_RMS = 36.0
 SYMBOLS = 1100
+EDGE_LAGS = (6, 4, 0)
 
 
 # Signal
@@ -110,6 +111,58 @@ def singular_start(centre, lag_taps):
     return taps
 
 
+# Correlation at one half
+#
+# hxx(7 + lag) = hyx(7 - lag) = c puts the X output into the Y output at the
+# given lag, and hyy(7) adds the other polarization to dilute it.
+
+EDGE_REGISTERS = {"RESTART_LIMIT": 0, "MU_BASE": 31, "CONV_SHIFT": 0, "MAX_HALVINGS": 0}
+
+
+def edge_start(centre, lag, partner):
+    taps = np.zeros((4, model.TAPS, 2), dtype=np.int64)
+    taps[0, 7 + lag, 0] = centre
+    taps[2, 7 - lag, 0] = centre
+    taps[3, 7] = partner
+    return taps
+
+
+def strongest_lag(samples, taps, r2):
+    """Lag of the largest |C(l)|^2 with that value and the threshold 4 Px Py."""
+    lanes, _, px, py = model.filter_pass(samples, taps, r2)
+    words = [model.lane_correlation(lane["y_x"], lane["y_y"])[0] for lane in lanes]
+    _, totals = model.singular_test(words, px, py)
+    magnitudes = [totals[2 * j] ** 2 + totals[2 * j + 1] ** 2 for j in range(len(model.LAGS))]
+    index = int(np.argmax(magnitudes))
+    return model.LAGS[index], magnitudes[index], 4 * px * py
+
+
+def edge_partners(samples, centre, r2, lag):
+    """hyy(7) just on each side of the threshold: (singular, not singular)."""
+    low = 0
+    high = 8191
+    while high - low > 1:
+        middle = (low + high) // 2
+        _, magnitude, threshold = strongest_lag(samples, edge_start(centre, lag, (middle, 0)), r2)
+        if magnitude > threshold:
+            low = middle
+        else:
+            high = middle
+
+    # The imaginary part trims the margin to a few parts in a million
+    found = {True: None, False: None}
+    for imaginary in range(48):
+        for real in (low, high):
+            partner = (real, imaginary)
+            strongest, magnitude, threshold = strongest_lag(samples, edge_start(centre, lag, partner), r2)
+            assert strongest == lag
+            singular = magnitude > threshold
+            margin = abs(magnitude - threshold) / threshold
+            if found[singular] is None or margin < found[singular][0]:
+                found[singular] = (margin, partner)
+    return found[True][1], found[False][1]
+
+
 # Case table
 
 def build_cases():
@@ -162,6 +215,24 @@ def build_cases():
 
     add("restore", workload, "The workload block with MU_BASE 5, so steps are eight times larger.",
         {"MU_BASE": 5})
+
+    add("passlimit_zero", workload, "The workload block with PASS_LIMIT 0, which stops before the first pass.",
+        {"PASS_LIMIT": 0})
+
+    # Both passes run on the warm-start set (sh 30 leaves it unchanged), the
+    # second settles at once, and the correlation test then decides alone
+    samples = model.unpack_beats(workload)
+    r2 = model.normalize(samples)["r2"]
+    for lag in EDGE_LAGS:
+        above, below = edge_partners(samples, centre, r2, lag)
+        add("edge%d_above" % lag, workload,
+            "Software warm start that puts X into Y at lag %d, diluted by hyy(7) = %d%+dj so that the correlation "
+            "coefficient is just above one half. The test fires and the engine stops with RESTART_LIMIT." % (
+                lag, above[0], above[1]), EDGE_REGISTERS, warm=warm_words(edge_start(centre, lag, above)))
+        add("edge%d_below" % lag, workload,
+            "The same start at lag %d with hyy(7) = %d%+dj, just below one half, so the warm-start set is "
+            "written back as converged." % (lag, below[0], below[1]),
+            EDGE_REGISTERS, warm=warm_words(edge_start(centre, lag, below)))
     return cases
 
 
@@ -216,8 +287,9 @@ def summary(case, acquisition, reference=None):
 
     clamps = acquisition.saturation_summary()
     lines.append("saturation over all passes: %s" % ("yes" if any(clamps.values()) else "none"))
-    lines.append("  outputs y %d, modulus d %d, errors e %d, statistics %d, gradient sums %d, taps %d, correlation sums %d" % (
-        clamps["y"], clamps["d"], clamps["e"], clamps["stats"], clamps["gradient"], clamps["taps"], clamps["correlation"]))
+    counts = tuple(clamps.get(key, 0) for key in ("y", "d", "e", "stats", "gradient", "taps", "correlation"))
+    lines.append("  outputs y %d, modulus d %d, errors e %d, statistics %d, gradient sums %d, taps %d, correlation sums %d"
+                 % counts)
     lines.append("")
 
     if acquisition.taps_written and acquisition.power["pm"] > 0:

@@ -1583,6 +1583,20 @@ module cma_tb;
         run_case("amplitude_quarter");
     endtask
 
+    // Each lock runs twice, with the coefficient a few parts in a million
+    // above and below one half. An error in the deciding lag's sum, or in Px
+    // or Py, then changes the outcome of one of the two.
+    task automatic test_edges();
+        string lags [3];
+
+        run_case("passlimit_zero");
+        lags = '{"edge6", "edge4", "edge0"};
+        foreach (lags[i]) begin
+            run_case({lags[i], "_above"});
+            run_case({lags[i], "_below"});
+        end
+    endtask
+
     initial begin
         int seed;
 
@@ -1611,6 +1625,7 @@ module cma_tb;
             "singular":   test_singular();
             "warmstart":  test_warmstart();
             "amplitude":  test_amplitude();
+            "edges":      test_edges();
             default:      stop({"unknown test ", test_name});
         endcase
         finish_run();
