@@ -7,12 +7,12 @@ global router's, DRC the detailed router's marker count, and the area is that
 of the level's own standard cells with taps, macros aside.  A dash is a figure
 that the stage does not give.
 
-======== =========== ========= ===== ====== ===== ======== ===== =========== ==========
-Run      Level       Stage     WNS   TNS    Hold  Overflow DRC   Cells (um2) Record
-======== =========== ========= ===== ====== ===== ======== ===== =========== ==========
-synth-1  cma_lane    synthesis --    --     --    --       --    --          synth-1
-place-0  cma_lane    placement -134  -2,078 -10.5 --       --    --          place-1
-place-1  cma_lane    placement +5.7  0      -1.3  --       --    3,877       place-1
-place-1  cma_update  placement +33.1 0      -10.7 --       --    1,394       place-1
-place-1  cma_top     placement +3.3  0      +9.9  --       --    1,572       place-1
-======== =========== ========= ===== ====== ===== ======== ===== =========== ==========
+========= =========== ========= ===== ====== ===== ======== ===== =========== ==========
+Run       Level       Stage     WNS   TNS    Hold  Overflow DRC   Cells (um2) Record
+========= =========== ========= ===== ====== ===== ======== ===== =========== ==========
+synth-1   cma_lane    synthesis --    --     --    --       --    --          synth-1
+place-0   cma_lane    placement -134  -2,078 -10.5 --       --    --          place-1
+place-1   cma_lane    placement +5.7  0      -1.3  --       --    3,877       place-1
+place-1   cma_update  placement +33.1 0      -10.7 --       --    1,394       place-1
+place-1   cma_top     placement +3.3  0      +9.9  --       --    1,572       place-1
+========= =========== ========= ===== ====== ===== ======== ===== =========== ==========
