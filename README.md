@@ -32,6 +32,7 @@ routing, GDS and the sign-off runs of the layout are the next work.
 | Channels | at most 12 um | 10.04 um between lanes, 10.26 um above the update partition | `place-1` |
 | Static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | not yet measured | |
 | Tap latency | 5 cycles | 5, held by assertions at each level | bench, all runs |
+| Sign-off | SIGNOFF PASS at every level and flat | lock, design, bench and mutants pass at every level; the layout, timing and deck checks have not run | `make ci` |
 
 Figures that rest on the SRAM timing views are estimates, because the SRAMs
 have only a typical view.
