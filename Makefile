@@ -116,3 +116,15 @@ runs/%_place.png: $(BUILD)/%/3_place.odb scripts/write_def.tcl scripts/layout_pn
 .PHONY: macs-sweep
 macs-sweep:
 	bash scripts/macs_sweep.sh
+
+# Clock tree and global route of the partitions. Not part of `all` yet.
+clock_stage = $(common) flow/lib/layout.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc
+define partition_route
+$(call stage,$(1),4_cts.odb,$(BUILD)/$(1)/3_place.odb $(call clock_stage,$(1)) flow/lib/clock.tcl,$(OPENROAD) flow/lib/clock.tcl)
+$(call stage,$(1),5_1_grt.odb,$(BUILD)/$(1)/4_cts.odb $(call clock_stage,$(1)) flow/lib/global_route.tcl,$(OPENROAD) flow/lib/global_route.tcl)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_route,$(p))))
+
+.PHONY: cts global-route
+cts: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_cts.odb)
+global-route: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/5_1_grt.odb)

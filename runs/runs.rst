@@ -15,4 +15,6 @@ place-0   cma_lane    placement -134  -2,078 -10.5 --       --    --          pl
 place-1   cma_lane    placement +5.7  0      -1.3  --       --    3,877       place-1
 place-1   cma_update  placement +33.1 0      -10.7 --       --    1,394       place-1
 place-1   cma_top     placement +3.3  0      +9.9  --       --    1,572       place-1
+grt-1     cma_lane    grt       +0.4  0      +10.0 0        --    --          grt-1
+grt-1     cma_update  grt       +3.0  0      +10.0 0        --    --          grt-1
 ========= =========== ========= ===== ====== ===== ======== ===== =========== ==========

@@ -1,0 +1,101 @@
+# Clock tree stage, with repair on the built tree
+
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/lib/layout.tcl
+source flow/lib/clock_report.tcl
+load_stage 3_place.odb
+
+# The platform estimates clock wires at 51 ohm/um, about three times what
+# the tree sees on M5.
+set_wire_rc -clock -layer M5
+
+# The builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins come off the net now, and each
+# SRAM later gets a buffer of its own at the pin, fed from the net above
+# the nearest leaf buffer. The leaf nets themselves end up to 50 um away
+# and gave 100 ps of slew at the SRAM.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    set neighbours {}
+    foreach sink [[$iterm getNet] getITerms] {
+        if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+            lappend neighbours [$sink getInst]
+        }
+    }
+    lappend sram_clocks [list $iterm $neighbours]
+    $iterm disconnect
+}
+
+# tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
+
+# SRAM clock buffers
+foreach entry $sram_clocks {
+    lassign $entry iterm neighbours
+    lassign [$iterm getAvgXY] found x y
+    set leaf_buffers {}
+    foreach flop $neighbours {
+        lappend leaf_buffers [[signal_driver [[$flop findITerm CLK] getNet]] getInst]
+    }
+    set nearest ""
+    set distance 1e18
+    foreach leaf [lsort -unique $leaf_buffers] {
+        lassign [$leaf getLocation] lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $leaf
+        }
+    }
+    set sram [[$iterm getInst] getName]
+    set name clkbuf_[string map {. _} $sram]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "$sram clocked by $name, beside [$nearest getName] [format %.1f [microns $distance]] um away"
+}
+global_connect
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_stage 4_1_tree
+
+# Read the constraints again on the built tree, so that the port budgets
+# count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 4_1_tree
+
+# repair
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 10
+
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, so hold is repaired to 10 ps.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+join_fence_buffers
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+check_constraints
+check_supplies
+report_stage 4_cts
+report_clock_tree 4_cts
+write_db $build/4_cts.odb
