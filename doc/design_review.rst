@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the
-requirements and the plan.  Each fault below was shown with a worked case.
-The specification carries every fix.  The last column names the test or run
-that must show it, and the status of that test is kept in the run records.
+The plan was read three times independently, each reading with only the
+requirements and the plan, to break it with worked cases.  A second reading
+added four cases, and the reference model found two more.  Each fault below
+was shown with a failing case, and the specification carries every fix.  The
+last column names the test or run that must show it; the run records give
+its status.
 
 First review
 ------------

@@ -41,7 +41,7 @@ CENTRE_TABLE = (
 )
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sat(value, bits):
     low = -(1 << (bits - 1))

@@ -1,4 +1,4 @@
-# Outline, macro and pin helpers shared by the levels' floorplans
+# Outline, macro and pin procs of the levels' floorplans
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
