@@ -335,6 +335,18 @@ AXI ready and valid output are held low by a gate, and ``smp_ready`` stays low
 until the partitions are out of reset.  In ``test_mode`` the synchronizer is
 bypassed.
 
+============== =============================================== ==================================
+Domain         Cleared by the reset                            Leaves reset
+============== =============================================== ==================================
+``axi_clk``    AXI slave, dropping a transaction in flight,    synchronizer output, two
+               register file to its reset values, ``done``,    ``axi_clk`` edges after ``rst_n``
+               ``irq``, the warm flag                          rises
+top ``clk``    capture, normalization, sequencer, tap bridge,  one ``clk`` edge later, on the
+               equalizer port unit, status code and counts     same ``axi_clk`` edge
+partitions     every valid bit, phase and handshake register   two ``clk`` cycles after the top
+               of the lanes and the update partition
+============== =============================================== ==================================
+
 The minimum reset pulse is 8 ``axi_clk`` cycles (16 ``clk`` cycles).  That
 covers the synchronizer, the two partition stages, and a clear of every
 pipeline valid bit and handshake.  A reset aborts an acquisition, clears the
