@@ -339,10 +339,11 @@ bypassed.
 Domain         Cleared by the reset                            Leaves reset
 ============== =============================================== ==================================
 ``axi_clk``    AXI slave, dropping a transaction in flight,    synchronizer output, two
-               register file to its reset values, ``done``,    ``axi_clk`` edges after ``rst_n``
-               ``irq``, the warm flag                          rises
-top ``clk``    capture, normalization, sequencer, tap bridge,  one ``clk`` edge later, on the
-               equalizer port unit, status code and counts     same ``axi_clk`` edge
+               register file to its reset values, ``done``     ``axi_clk`` edges after ``rst_n``
+               and ``irq``                                     rises
+top ``clk``    capture, normalization, sequencer, tap bridge   one ``clk`` edge later, on the
+               and warm flag, equalizer port unit, status      same ``axi_clk`` edge
+               code and counts
 partitions     every valid bit, phase and handshake register   two ``clk`` cycles after the top
                of the lanes and the update partition
 ============== =============================================== ==================================
