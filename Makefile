@@ -118,7 +118,7 @@ macs-sweep:
 	bash scripts/macs_sweep.sh
 
 # Clock tree and global route of the partitions. Not part of `all` yet.
-clock_stage = $(common) flow/lib/layout.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc
+clock_stage = $(common) flow/lib/layout.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/lib/clock_slew.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc
 define partition_route
 $(call stage,$(1),4_cts.odb,$(BUILD)/$(1)/3_place.odb $(call clock_stage,$(1)) flow/lib/clock.tcl,$(OPENROAD) flow/lib/clock.tcl)
 $(call stage,$(1),5_1_grt.odb,$(BUILD)/$(1)/4_cts.odb $(call clock_stage,$(1)) flow/lib/global_route.tcl,$(OPENROAD) flow/lib/global_route.tcl)
@@ -128,3 +128,15 @@ $(foreach p,$(PARTITIONS),$(eval $(call partition_route,$(p))))
 .PHONY: cts global-route
 cts: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_cts.odb)
 global-route: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/5_1_grt.odb)
+
+# Detailed route, fill and the final database of the partitions
+route_stage = $(common) flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/func.sdc
+define partition_finish
+$(call stage,$(1),5_2_route.odb,$(BUILD)/$(1)/5_1_grt.odb $(call route_stage,$(1)) flow/lib/detail_route.tcl,$(OPENROAD) flow/lib/detail_route.tcl)
+$(call stage,$(1),6_final.odb,$(BUILD)/$(1)/5_2_route.odb $(call route_stage,$(1)) flow/lib/clock_report.tcl flow/lib/clock_slew.tcl flow/lib/finish.tcl,$(OPENROAD) flow/lib/finish.tcl)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_finish,$(p))))
+
+.PHONY: detail-route finish
+detail-route: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/5_2_route.odb)
+finish: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.odb)

@@ -17,4 +17,7 @@ place-1   cma_update  placement +33.1 0      -10.7 --       --    1,394       pl
 place-1   cma_top     placement +3.3  0      +9.9  --       --    1,572       place-1
 grt-1     cma_lane    grt       +0.4  0      +10.0 0        --    --          grt-1
 grt-1     cma_update  grt       +3.0  0      +10.0 0        --    --          grt-1
+route-1   cma_lane    grt       +0.4  0      +10.0 0        --    --          route-1
+route-1   cma_update  grt       +1.0  0      +10.0 0        --    --          route-1
+route-1   cma_update  droute    --    --     --    --       3,847 --          route-1
 ========= =========== ========= ===== ====== ===== ======== ===== =========== ==========

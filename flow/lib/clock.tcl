@@ -66,6 +66,65 @@ foreach entry $sram_clocks {
     $iterm connect $net
     puts "$sram clocked by $name, beside [$nearest getName] [format %.1f [microns $distance]] um away"
 }
+
+# Split wide buffer fanouts
+# Behind a clock gate the builder can leave one buffer driving all 16
+# leaf buffers of the subtree across 35 um, which gave 70 ps of slew at
+# TT. Where a tree buffer drives more than 10 other buffers, the loads are
+# shared among copies of it, grouped along the net's longer side. The
+# copies stand beside the original, so no level is added and the net
+# above gains no wire. Leaf nets of registers are left as built.
+set split_limit 10
+set split_group 8
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [signal_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set loads {}
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+            if {[string match clkbuf* [[$iterm getInst] getName]]} {
+                incr buffer_loads
+            }
+        }
+    }
+    set count [llength $loads]
+    if {$buffer_loads <= $split_limit} {
+        continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {($count + $split_group - 1) / $split_group}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set source [$driver getInst]
+    set input_net [[$source findITerm A] getNet]
+    for {set g 1} {$g < $groups} {incr g} {
+        set members [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+        set name [$source getName]_split_$g
+        set copy [odb::dbInst_create $block [$source getMaster] $name]
+        $copy setLocation {*}[$source getLocation]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $input_net
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+    }
+    puts "[$net getName]: $count loads shared by $groups buffers"
+}
 global_connect
 
 set_propagated_clock [all_clocks]
@@ -99,3 +158,4 @@ check_supplies
 report_stage 4_cts
 report_clock_tree 4_cts
 write_db $build/4_cts.odb
+report_typical_slew 4_cts 4_cts.odb placement

@@ -20,6 +20,41 @@ proc port_registers {} {
     return [lsort -unique $names]
 }
 
+# Slew at every pin on the clock network, registers, gates and SRAMs
+# included, worst of all loaded corners
+proc worst_clock_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    return [list $worst $worst_pin]
+}
+
+# Sign-off judges clock slew at TT. The estimator cannot take a corner
+# added after the layer RC is set, so the written database is timed again
+# in a TT session of its own and the line joins the stage's clock report.
+proc report_typical_slew {stage odb parasitics} {
+    global reports
+    set ::env(SLEW_ODB) $odb
+    set ::env(SLEW_PARASITICS) $parasitics
+    set line [exec openroad -threads [sta::thread_count] -no_init -no_splash -exit flow/lib/clock_slew.tcl 2>@1]
+    regexp -line {^tt clock-pin slew .*$} $line found
+    set out [open $reports/${stage}_clock.txt a]
+    puts $out $found
+    close $out
+    puts $found
+}
+
 proc report_clock_tree {stage} {
     global reports
     set out [open $reports/${stage}_clock.txt w]
@@ -47,22 +82,7 @@ proc report_clock_tree {stage} {
             [expr {$port_off * 1e12}] [llength $port_regs] $port_worst]
     }
 
-    # Slew at every pin on the clock network, registers, gates and SRAMs
-    # included. The SS corner gives the worst figure.
-    set worst 0.0
-    set worst_pin ""
-    foreach pin [get_pins -hierarchical *] {
-        if {![sta::is_clock $pin]} {
-            continue
-        }
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {$slew > $worst} {
-                set worst $slew
-                set worst_pin [get_full_name $pin]
-            }
-        }
-    }
+    lassign [worst_clock_slew] worst worst_pin
     puts $out [format "clock-pin slew max %6.1f ps at %s" $worst $worst_pin]
 
     set buffers 0

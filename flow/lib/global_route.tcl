@@ -50,3 +50,4 @@ report_stage 5_1_grt
 report_clock_tree 5_1_grt
 write_guides $build/5_1_grt.guide
 write_db $build/5_1_grt.odb
+report_typical_slew 5_1_grt 5_1_grt.odb global_routing

@@ -1,0 +1,34 @@
+# Fill and final database, timed on extracted parasitics
+
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/lib/clock_report.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+set_propagated_clock [all_clocks]
+
+# fill
+# Plain fillers only, in both threshold flavours. Decap cells added
+# after routing can land under wires and break spacing.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement
+global_connect
+check_supplies
+
+# The extractor drops the router's patches, so the database is written
+# first.
+write_db $build/6_final.odb
+
+# extraction
+# ASAP7 has one rule set, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_final.spef
+}
+
+report_stage 6_final
+report_clock_tree 6_final
+report_typical_slew 6_final 6_final.odb extraction
