@@ -23,6 +23,10 @@ set stage [file rootname $output]
 set ::clock_tree_built 1
 load_stage $input
 set_propagated_clock [all_clocks]
+# a level's own settings for the ECO
+if {[file exists flow/$design/eco.tcl]} {
+    source flow/$design/eco.tcl
+}
 set block [ord::get_db_block]
 
 # Extract a written database in a child session and read its SPEF into
@@ -65,6 +69,9 @@ extract_corners $build/${stage}_input.odb $build/${stage}_before.spef
 report_stage ${stage}_before
 set found [misses]
 set out [open $reports/${stage}_route.txt w]
+if {[info exists partition_hold_uncertainty]} {
+    puts $out "partition clock pins: hold uncertainty $partition_hold_uncertainty ps"
+}
 puts $out "misses before    [expr {[llength $found] ? [join $found {, }] : {none}}]"
 close $out
 if {![llength $found]} {
