@@ -30,12 +30,18 @@ if {[file exists flow/$design/eco.tcl]} {
 set block [ord::get_db_block]
 
 # Extract a written database in a child session and read its SPEF into
-# both corners
+# both corners. The placement estimate comes first: the SPEF replaces it on
+# every net it holds, and the resizer estimates again only the nets that a
+# repair changes. Without it, a net that repair_design split kept its
+# driver's whole extracted wire and the new net had none, so that the hold
+# repair after it read 15 ps on links into lane 0 that the routed layout
+# had at -7.8 ps (run record top-6).
 proc extract_corners {odb spef} {
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -threads [sta::thread_count] -no_init -no_splash -exit flow/lib/extract.tcl \
         > [file rootname $spef]_extract.log 2>@1
+    estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
     }
