@@ -536,11 +536,21 @@ round repairs what the first round's routing left, and passes its input
 through when nothing misses.  The estimates of the earlier stages read the
 top's register tree 60 to 80 ps slower than extraction does, so hold that
 they repaired did not hold on the routed layout (run record top-2).  The
-top's global route stage therefore repairs hold to 40 ps, so that most of
+top's global route stage therefore repairs hold to 25 ps, so that most of
 the hold buffers are placed and routed with the rest of the design, and the
-ECO adds few cells beside routed ones (run record top-4).  When the router
-stops on a pin without an access point, the ECO routes every signal net
-again from a fresh global route.
+ECO adds few cells beside routed ones (run record top-4); 40 ps needed more
+buffers than the resizer's limit.  When the router stops on a pin without
+an access point, the ECO routes every signal net again from a fresh global
+route.
+
+The top times its paths into the partitions from the partitions' views, and
+flat timing reads hold on some of them up to 7.9 ps worse than the top does
+(run record top-4).  In the ECO the partitions' clock pins therefore carry
+18 ps of hold uncertainty, 10 ps over the constraints' 8
+(``flow/cma_top/eco.tcl``): those links are repaired to 25 ps, and a round
+whose input leaves one under 10 ps repairs it.  The stage reports of the
+ECO read hold with that uncertainty; the final stage and sign-off read it
+with the constraints' own.
 
 RTL freeze
 ----------

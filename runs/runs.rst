@@ -5,7 +5,8 @@ One row a run that decided something.  Slacks are in ps at SS for setup
 (``func``) and at FF for hold, from the stage's own report; overflow is the
 global router's, DRC the detailed router's marker count, and the area is that
 of the level's own standard cells with taps, macros aside.  A dash is a figure
-that the stage does not give.
+that the stage does not give.  From top-6 on, the top's ECO rows read hold
+with 18 ps of uncertainty at the partitions' clock pins (run record top-6).
 
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========
 Run       Level      Stage     WNS    TNS      Hold  Overflow DRC   Area (um2) Record
@@ -60,4 +61,8 @@ top-5     cma_top    final     +19.0  0        +4.0  --       0     --         t
 top-5     cma_top    sign-off  +22.6  0        +4.0  --       0     --         top-4
 signoff-3 cma_lane   sign-off  +22.3  0        +2.1  --       0     4,125      signoff-1
 signoff-3 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      signoff-1
+top-6a    cma_top    eco 1     --     --       -7.8  --       0     --         top-6
+top-6     cma_top    eco 1     +19.1  0        -2.8  --       0     --         top-6
+top-6     cma_top    eco 2     +17.2  0        +12.1 --       0     --         top-6
+top-6     cma_top    final     +17.2  0        +14.3 --       0     --         top-6
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========
