@@ -165,6 +165,11 @@ runs/%_route.png: $(BUILD)/%/6_final.odb scripts/layout_png.py
 macs-sweep:
 	bash scripts/macs_sweep.sh
 
+# Runtime and peak memory of every stage that the build ran
+.PHONY: stage-times
+stage-times:
+	python3 scripts/stage_times.py $(BUILD)
+
 # Clock tree and routing of every level. The top's spine reads the
 # partitions' final clock reports.
 $(BUILD)/%/reports/6_final_clock.txt: $(BUILD)/%/6_final.odb ;
