@@ -112,3 +112,14 @@ lead.  The scan shift simulation passes through all 16 chains of the top::
 
     cma_top: netlists 60 s, build 380 s, shift 0 s, total 472 s
     SCAN SHIFT PASS
+
+Sign-off
+--------
+
+The first ``signoff run signoff/cma_top.toml -j 8 --record`` on top-6 was
+stopped by the kernel's out-of-memory killer after 30 minutes, with no
+verdict: its process held 26.3 GB while the clean rebuild's top ECO ran
+beside it (``Out of memory: Killed process 9928 (python3) ...
+anon-rss:26253348kB``).  The placement, mutants, gate-level and structure
+checks had passed by then.  A top sign-off run and a top ECO or detailed
+route do not fit in 47 GB together.
