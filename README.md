@@ -11,20 +11,19 @@ two levels: four lane partitions (`cma_lane`) and one update partition
 ![cma_top after routing](runs/cma_top_route.png)
 
 The design is **not signed off**. Both partitions are: `cma_lane` and
-`cma_update` each give SIGNOFF PASS on their routed layouts (run record
-`signoff-1`; both runs were repeated on the same databases, with the same
-result). The top (build top-5, run record `top-4`) is routed to 0 router
-markers and closed by a timing ECO on extracted parasitics
-(`flow/lib/eco.tcl`). Its sign-off run passes setup, hold, slew, DRC, LVS,
-grid, power, crossings, the constraint checks and the static drop (1.58% on
-VDD and 1.56% on VSS against its 2.0% share), and no clock pin is over
-60 ps at TT. It ends in FAIL only because the pending rows of those last two
-checks, left from top-3, had nothing under them; they are gone now. The tool
-rows for equivalence and the RTL comparison stay open, since a scan rewiring
-at the partitions' pins cannot be declared to the command. Flat timing
-across both levels misses hold at FF by up to 3.4 ps on three links from the
-capture unit into the lanes, which the next change must fix. Every open item
-stands in `signoff/pending` with its figure.
+`cma_update` each give SIGNOFF PASS on their routed layouts (run records
+`signoff-1` and `stages-1`; the runs were repeated on a clean rebuild, with
+the same result). The top (build top-6, run record `top-6`) is routed to 0
+router markers and closed by two rounds of timing ECO on extracted
+parasitics (`flow/lib/eco.tcl`), which repair hold on the links into the
+partitions with 10 ps more than elsewhere, since flat timing reads them
+worse than the partitions' views. Flat timing across both levels passes in
+both modes at SS and FF (worst hold +2.1 ps, inside the lanes), and the
+scan shift simulation passes through all 16 chains. In the top's sign-off
+run of the clean rebuild every check that has finished passes, the drop
+among them; the tool rows for equivalence and the RTL comparison stay open,
+since a scan rewiring at the partitions' pins cannot be declared to the
+command. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
@@ -38,17 +37,17 @@ SRAMs have only a typical view, which the constraints derate by 10% each way.
 | Sign-off verdict | SIGNOFF PASS at every level and flat | PASS (27 checks) | PASS (27 checks) | top-5: FAIL (25 passed), only on two stale pending rows (ir, clocks), since removed; open: equivalence, RTL comparison (tool rows) | `signoff-1`, `top-4` |
 | Setup at SS, 943 ps | met | +22.3 ps | +53.0 ps | +22.6 ps | `signoff-1`, `top-4` |
 | Hold at FF | met | +2.1 ps | +8.3 ps | +4.0 ps | `signoff-1`, `top-4` |
-| Flat timing, both levels | met at SS and FF | | | func SS +22.3 / +17.0 ps, func FF +104.6 / -3.4 ps (missed), shift SS +4,472.0 / +17.1 ps, shift FF +4,701.9 / -3.4 ps (missed) (setup / hold) | `top-4` |
-| Clock latency, skew | port registers within 30 ps of the mean | 203 ps, 46.6 ps, ports 26.1 ps | 181 ps, 27.4 ps, ports 12.2 ps | 468 ps at SS through the spine, spread 75 ps, ports 16.1 ps (flow report) | `signoff-1`, `top-4` |
+| Flat timing, both levels | met at SS and FF | | | func SS +22.3 / +15.3 ps, func FF +104.6 / +2.1 ps, shift SS +4,471.9 / +19.2 ps, shift FF +4,701.8 / +2.1 ps (setup / hold; top-5 missed hold at FF by 3.4 ps) | `top-6` |
+| Clock latency, skew | port registers within 30 ps of the mean | 203 ps, 46.6 ps, ports 26.1 ps | 181 ps, 27.4 ps, ports 12.2 ps | 469 ps at SS through the spine, spread 78.2 ps, ports 18.5 ps (flow report) | `signoff-1`, `top-6` |
 | Clock-pin slew at TT | at most 60 ps | 30.1 ps | 20.0 ps | none over 60 ps (top-5) | `signoff-1`, `top-4` |
 | Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.82% | 1.58% VDD, 1.56% VSS (top-5; 2.89% and 3.99% on top-3) | `signoff-1`, `top-4` |
 | Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | `signoff-1`, `top-4` |
 | Cells placed | about 120,000 in all | 30,844 | 10,941 | about 10,400 of its own, taps and fill aside (flow report) | `signoff-1` |
 | SRAMs | 12 | 2 (256x64) | 4 (64x28) | 12 in all | |
-| SLVT share | at most 32% | 8.8% | 7.7% | 12.5% | `checks-1`, `top-4`, `scripts/check_slvt.tcl` |
+| SLVT share | at most 32% | 8.8% | 7.7% | 11.6% | `checks-1`, `top-6`, `scripts/check_slvt.tcl` |
 | Outline | lane 1.5:1 at 52%, update square at 55%, top 2:1 | 125.55 x 83.70 um, 51.7% | 58.59 x 58.59 um, 55.5% | 537.84 x 268.92 um | `scripts/check_floorplan.tcl` |
 | Channels | at most 12 um | | | 10.0 um between lanes, 10.0 um above the update partition | `scripts/check_floorplan.tcl` |
-| Scan | 16 balanced chains a level, shifted through | 212 to 213 flops, pass | 106 flops, pass | 16 chains through every partition, 1,050 to 1,051 flops, shift passes | `scan-1`, `top-4`, `scripts/scan_shift.sh` |
+| Scan | 16 balanced chains a level, shifted through | 212 to 213 flops, pass | 106 flops, pass | 16 chains through every partition, 1,050 to 1,051 flops, shift passes | `scan-1`, `top-6`, `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output through an acquisition | | | pass, 206,200 clk cycles | `four-state-1` |
 | Tap latency | 5 cycles, bank read to lane operand | | | pass, 298,800 words | `tap-latency-1` |
 | Pass cycles | at most 30,720 / M + 520 = 15,880 | | | 14,996 | bench `workload` |
@@ -77,6 +76,7 @@ needs a reason from a report, a review or a failing test.
 | `make scan-shift`, `four-state`, `tap-latency` | the scan shift simulation of every level, the four-state reset simulation and the tap latency check |
 | `make check-layout`, `check-negatives` | the floorplan, layer and SLVT checks on the final databases, and the faulty copies that each must fail |
 | `make pictures`, `route-pictures` | the layout pictures in `runs/` |
+| `make stage-times` | the runtime and peak memory of every stage that the build ran (`scripts/stage_times.py`) |
 | `make lane-sizes`, `macs-sweep` | the lane synthesized at 2, 4 and 8 MACs, and the workload's pass length at each |
 | `python3 model/make_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 | `python3 model/check_model.py` | the reference model's self-check |
