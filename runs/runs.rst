@@ -65,4 +65,7 @@ top-6a    cma_top    eco 1     --     --       -7.8  --       0     --         t
 top-6     cma_top    eco 1     +19.1  0        -2.8  --       0     --         top-6
 top-6     cma_top    eco 2     +17.2  0        +12.1 --       0     --         top-6
 top-6     cma_top    final     +17.2  0        +14.3 --       0     --         top-6
+signoff-4 cma_lane   sign-off  +22.3  0        +2.1  --       0     4,125      stages-1
+signoff-4 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      stages-1
+signoff-4 cma_top    sign-off  +22.6  0        +14.3 --       0     1,834      top-6
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

@@ -17,20 +17,20 @@ cma_lane,wire_length_um,133310
 cma_top,bench_load_cycles,1024
 cma_top,bench_macs_per_lane,2
 cma_top,bench_pass_cycles,14996
-cma_top,cell_area_um2,1816.99
+cma_top,cell_area_um2,1833.65
 cma_top,core_area_um2,140309
 cma_top,die_area_um2,144636
 cma_top,excepted_endpoints,204
 cma_top,exceptions,8
-cma_top,hold_slack_ns,0.004009
+cma_top,hold_slack_ns,0.012982
 cma_top,max_delays_ns,10.943
 cma_top,pass_cycles_over_mac_cycles,-364
 cma_top,period_ns,0.943
 cma_top,power_mw,100.206
-cma_top,setup_slack_ns,0.02264
+cma_top,setup_slack_ns,0.022554
 cma_top,synth_cells,7016
 cma_top,timed_endpoints,8497
-cma_top,wire_length_um,234156
+cma_top,wire_length_um,234352
 cma_update,bench_load_cycles,1024
 cma_update,bench_macs_per_lane,2
 cma_update,bench_pass_cycles,14996

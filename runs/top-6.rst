@@ -123,3 +123,43 @@ beside it (``Out of memory: Killed process 9928 (python3) ...
 anon-rss:26253348kB``).  The placement, mutants, gate-level and structure
 checks had passed by then.  A top sign-off run and a top ECO or detailed
 route do not fit in 47 GB together.
+
+``make signoff`` on a clean clone (run record stages-1) then signed off all
+three levels on its rebuilt layouts, whose final reports equal top-6's::
+
+    SIGNOFF PASS cma_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cma_update: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN cma_top (not signed off): 26 passed; open: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+(``lock`` has nothing to compare in a clone outside the project's folder;
+it passed in the earlier runs.)  The top's run took 124 minutes at
+``-j 4``, 62 of them in ``drc``.  Its figures:
+
+=============================== ==========================================
+top-6 sign-off                  figure
+=============================== ==========================================
+setup at SS                     +22.6 ps, eq_rdata[18] to u_eq_port.eq_rdata_q[18]_reg/D
+hold at FF                      +14.3 ps, u_sequencer.restart_limit_q[1]_reg to u_sequencer.result[0]_reg
+hold at TT / SS                 +13.0 ps / +15.3 ps, scan_in to u_regs
+static drop                     1.58% VDD (11.1 mV at u_lane2), 1.56% VSS (10.9 mV at u_lane1)
+clock-pin slew at TT            29.1 ps at u_cap3.cap_valid_reg/CLK, 0 of 1,506 pins over
+port skew at SS                 18.5 ps clk, 16.4 ps axi_clk
+power, workload at TT           100.2 mW
+routing, DRC, LVS               0 violations, 258 rules clean, 7 of 7 items
+=============================== ==========================================
+
+``equiv`` and ``rtl`` fail only under their tool rows: the 16 rewired
+partition ``scan_in`` pins, and in ``rtl`` 86 of 1,609 registers undecided
+beside them, as on top-5.
+
+Noticed and left
+----------------
+
+- The flow's clock report reads 148.1 ps of slew at TT at the input of the
+  leaf buffer ``clkbuf_leaf_22_clk_regs``: the tree buffer above it
+  (``clkbuf_2_2_0_clk_regs``, BUFx12f) drives nine leaf buffers spread
+  over 150 um (31.5 fF of wire).  Sign-off's clock slew limit reads the
+  registers' clock pins (29.1 ps at most), and no constraint sets a slew
+  limit on clock paths, so nothing fails; the tree stage's split of wide
+  fanouts counts loads (more than 10), not their spread.
+- The ECO moves clock repeaters after its repairs (above).

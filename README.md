@@ -19,11 +19,13 @@ parasitics (`flow/lib/eco.tcl`), which repair hold on the links into the
 partitions with 10 ps more than elsewhere, since flat timing reads them
 worse than the partitions' views. Flat timing across both levels passes in
 both modes at SS and FF (worst hold +2.1 ps, inside the lanes), and the
-scan shift simulation passes through all 16 chains. In the top's sign-off
-run of the clean rebuild every check that has finished passes, the drop
-among them; the tool rows for equivalence and the RTL comparison stay open,
-since a scan rewiring at the partitions' pins cannot be declared to the
-command. Every open item stands in `signoff/pending` with its figure.
+scan shift simulation passes through all 16 chains. The top's sign-off run
+on the clean rebuild (`make signoff`, run record `top-6`) ends in SIGNOFF OPEN:
+26 checks pass, the drop among them (1.58% on VDD, 1.56% on VSS against the
+top's 2.0% share), and only the tool rows for equivalence and the RTL
+comparison stay open, since a scan rewiring at the partitions' pins cannot
+be declared to the command. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets and measured figures
 
@@ -34,14 +36,14 @@ SRAMs have only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_update` | `cma_top` | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS (27 checks) | PASS (27 checks) | top-5: FAIL (25 passed), only on two stale pending rows (ir, clocks), since removed; open: equivalence, RTL comparison (tool rows) | `signoff-1`, `top-4` |
-| Setup at SS, 943 ps | met | +22.3 ps | +53.0 ps | +22.6 ps | `signoff-1`, `top-4` |
-| Hold at FF | met | +2.1 ps | +8.3 ps | +4.0 ps | `signoff-1`, `top-4` |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS (27 checks; 26 on the clean clone, where the lock has nothing to compare) | PASS (27 checks; 26 on the clean clone) | OPEN (26 passed); open: equivalence, RTL comparison (tool rows) | `signoff-1`, `top-6` |
+| Setup at SS, 943 ps | met | +22.3 ps | +53.0 ps | +22.6 ps | `signoff-1`, `top-6` |
+| Hold at FF | met | +2.1 ps | +8.3 ps | +14.3 ps (+13.0 ps at TT, +15.3 ps at SS) | `signoff-1`, `top-6` |
 | Flat timing, both levels | met at SS and FF | | | func SS +22.3 / +15.3 ps, func FF +104.6 / +2.1 ps, shift SS +4,471.9 / +19.2 ps, shift FF +4,701.8 / +2.1 ps (setup / hold; top-5 missed hold at FF by 3.4 ps) | `top-6` |
 | Clock latency, skew | port registers within 30 ps of the mean | 203 ps, 46.6 ps, ports 26.1 ps | 181 ps, 27.4 ps, ports 12.2 ps | 469 ps at SS through the spine, spread 78.2 ps, ports 18.5 ps (flow report) | `signoff-1`, `top-6` |
-| Clock-pin slew at TT | at most 60 ps | 30.1 ps | 20.0 ps | none over 60 ps (top-5) | `signoff-1`, `top-4` |
-| Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.82% | 1.58% VDD, 1.56% VSS (top-5; 2.89% and 3.99% on top-3) | `signoff-1`, `top-4` |
-| Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | `signoff-1`, `top-4` |
+| Clock-pin slew at TT | at most 60 ps | 30.1 ps | 20.0 ps | 29.1 ps | `signoff-1`, `top-6` |
+| Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.82% | 1.58% VDD, 1.56% VSS (2.89% and 3.99% on top-3) | `signoff-1`, `top-6` |
+| Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | `signoff-1`, `top-6` |
 | Cells placed | about 120,000 in all | 30,844 | 10,941 | about 10,400 of its own, taps and fill aside (flow report) | `signoff-1` |
 | SRAMs | 12 | 2 (256x64) | 4 (64x28) | 12 in all | |
 | SLVT share | at most 32% | 8.8% | 7.7% | 11.6% | `checks-1`, `top-6`, `scripts/check_slvt.tcl` |
@@ -52,7 +54,7 @@ SRAMs have only a typical view, which the constraints derate by 10% each way.
 | Tap latency | 5 cycles, bank read to lane operand | | | pass, 298,800 words | `tap-latency-1` |
 | Pass cycles | at most 30,720 / M + 520 = 15,880 | | | 14,996 | bench `workload` |
 | Load cycles | 1,024 | | | 1,024 | bench `workload` |
-| Power, workload | | 19.9 mW | 17.3 mW | 100.2 mW, partitions included | `signoff-1`, `top-2` |
+| Power, workload | | 19.9 mW | 17.3 mW | 100.2 mW, partitions included | `signoff-1`, `top-6` |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | `coverage-1` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28, 15 | 28, 18 | 28, 16 | `mutants-2` |
 
