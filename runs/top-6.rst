@@ -133,7 +133,7 @@ three levels on its rebuilt layouts, whose final reports equal top-6's::
 
 (``lock`` has nothing to compare in a clone outside the project's folder;
 it passed in the earlier runs.)  The top's run took 124 minutes at
-``-j 4``, 62 of them in ``drc``.  Its figures:
+``-j 4``; ``drc`` finished last, 7,404 s after the start.  Its figures:
 
 =============================== ==========================================
 top-6 sign-off                  figure
