@@ -257,6 +257,9 @@ build() {
     local seconds=$SECONDS
     sources=$(echo "$rtl_files" | sed "s#rtl/#$rtl/#g")
     rm -rf "$out/$name/obj"
+    # Verilator makes the -Mdir folder but not its parent: a clean checkout
+    # has none, and the build failed there with "Can't write file".
+    mkdir -p "$out/$name"
     if ! timeout 600 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" \
         -I"$rtl" --top-module tap_latency_probe -Mdir "$out/$name/obj" -j 4 \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
