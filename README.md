@@ -24,8 +24,12 @@ on the clean rebuild (`make signoff`, run record `top-6`) ends in SIGNOFF OPEN:
 26 checks pass, the drop among them (1.58% on VDD, 1.56% on VSS against the
 top's 2.0% share), and only the tool rows for equivalence and the RTL
 comparison stay open, since a scan rewiring at the partitions' pins cannot
-be declared to the command. Every open item stands in `signoff/pending`
-with its figure.
+be declared to the command. That `make signoff` rebuilt every level from
+a clean clone, with the same final reports as the build it was compared
+with, and passed 18 of its 19 steps; the tap latency check failed on a
+folder that only earlier runs had made, and passes alone on that clone
+since its fix (run record `stages-1`). Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and measured figures
 
