@@ -173,6 +173,8 @@ stage-times:
 # Clock tree and routing of every level. The top's spine reads the
 # partitions' final clock reports.
 $(BUILD)/%/reports/6_final_clock.txt: $(BUILD)/%/6_final.odb ;
+# The finish stage writes the netlist beside its database.
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_1_place_gp.odb ;
 
 clock_stage = $(common) $(spine_$(1)) $(wildcard flow/$(1)/clock_*.tcl) flow/lib/layout.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/lib/clock_slew.tcl \
