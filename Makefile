@@ -5,6 +5,8 @@
 # depends on them. The top, which runs alone after its partitions, takes 8.
 THREADS ?= 4
 THREADS_cma_top ?= 8
+# Each top sign-off run; the frozen and the ECO'd top are signed off side by side
+SIGNOFF_THREADS_TOP ?= 4
 DEFINES ?=
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -246,7 +248,7 @@ $(so)/signoff_cma_update.status: $(call partition_build,cma_update) FORCE
 	@$(call so_step,signoff_cma_update)
 $(so)/signoff_cma_top.status: $(BUILD)/cma_top/6_final.gds signoff/cma_top.bumps.toml \
     $(so)/signoff_cma_lane.status $(so)/signoff_cma_update.status FORCE
-	@SIGNOFF_THREADS=$(THREADS_cma_top) $(call so_step,signoff_cma_top)
+	@SIGNOFF_THREADS=$(SIGNOFF_THREADS_TOP) $(call so_step,signoff_cma_top)
 $(flat_steps): $(signoff_runs) FORCE
 	@$(call so_step,$(basename $(notdir $@)))
 $(foreach l,$(LEVELS),$(eval $(filter $(so)/clock_slew_$(l)_%,$(slew_steps)): $(so)/signoff_$(l).status FORCE ; @$$(call so_step,$$(basename $$(notdir $$@)))))

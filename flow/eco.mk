@@ -60,7 +60,7 @@ $(eco_root)/.tree: $(BUILD)/eco/src.applied
 	@rm -rf $(eco_root)
 	@mkdir -p $(eco_root)/build $(BUILD)/signoff
 	@for folder in rtl tb model tests sim designs; do ln -s ../src/$$folder $(eco_root)/$$folder; done
-	@for folder in doc flow signoff runs; do ln -s $(CURDIR)/$$folder $(eco_root)/$$folder; done
+	@for folder in doc flow signoff runs scripts; do ln -s $(CURDIR)/$$folder $(eco_root)/$$folder; done
 	@for folder in cma_lane cma_lane_eco cma_update cma_top cma_top_eco signoff; do \
 	    ln -s "$$(cd $(BUILD) && pwd -P)/$$folder" $(eco_root)/build/$$folder; done
 	@touch $@
@@ -72,3 +72,29 @@ eco-signoff-lane: $(eco_lane) $(BUILD)/cma_lane_eco/1_synth.v $(eco_root)/.tree
 # eco-signoff-lane comes first.
 eco-signoff-top: $(eco_lane) $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree
 	cd $(eco_root) && signoff run signoff/cma_top_eco.toml --out build/signoff/cma_top_eco -j $(THREADS) --record
+
+# make signoff signs off the ECO'd lane and the top with it, and runs every
+# own check on the ECO'd design (scripts/make_signoff.sh names the steps).
+# The two top sign-off runs go side by side at SIGNOFF_THREADS_TOP each.
+eco_so_runs := $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_top_eco.status
+eco_so_flat := $(foreach m,func shift,$(foreach c,SS FF,$(so)/flat_eco_$(m)_$(c).status))
+eco_so_slew := $(foreach l,cma_lane_eco cma_top_eco,$(foreach c,SS TT FF,$(foreach m,func shift,$(so)/clock_slew_$(l)_$(m)_$(c).status)))
+eco_so_layout := $(foreach s,scan floorplan slvt,$(so)/$(s)_cma_lane_eco.status) $(so)/scan_cma_top_eco.status
+eco_so_rtl := $(so)/four_state_eco.status $(so)/tap_latency_eco.status
+
+$(so)/signoff_cma_lane_eco.status: $(eco_lane) $(BUILD)/cma_lane_eco/1_synth.v $(eco_root)/.tree $(so)/signoff_cma_lane.status FORCE
+	@$(call so_step,signoff_cma_lane_eco)
+$(so)/signoff_cma_top_eco.status: $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree signoff/cma_top.bumps.toml \
+    $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update.status FORCE
+	@SIGNOFF_THREADS=$(SIGNOFF_THREADS_TOP) $(call so_step,signoff_cma_top_eco)
+$(eco_so_flat): $(eco_so_runs) $(so)/signoff_cma_update.status FORCE
+	@$(call so_step,$(basename $(notdir $@)))
+$(foreach l,cma_lane_eco cma_top_eco,$(eval $(filter $(so)/clock_slew_$(l)_%,$(eco_so_slew)): $(so)/signoff_$(l).status FORCE ; @$$(call so_step,$$(basename $$(notdir $$@)))))
+$(eco_so_layout): $(eco_lane) FORCE
+	@$(call so_step,$(basename $(notdir $@)))
+$(so)/scan_cma_top_eco.status: $(BUILD)/cma_top/6_final.gds $(BUILD)/cma_update/6_final.gds
+$(eco_so_rtl): $(eco_root)/.tree FORCE
+	@$(call so_step,$(basename $(notdir $@)))
+$(eco_so_flat) $(eco_so_slew) $(eco_so_layout) $(eco_so_rtl): | $(BUILD)/cma_top/6_final.gds
+
+signoff: $(eco_so_runs) $(eco_so_flat) $(eco_so_slew) $(eco_so_layout) $(eco_so_rtl)

@@ -111,6 +111,10 @@ $(VIEW_WORK)/%/check.log: scripts/check_views.sh scripts/check_views.tcl
 	@tail -1 $@
 
 $(foreach l,$(LEVELS),$(eval $(call level_views,$(l),$(BUILD)/$(l))))
+# and of the ECO'd design: the lane from its ECO, and the closed top's
+# database with the GDS streamed with that lane
+$(eval $(call level_views,cma_lane_eco,$(BUILD)/cma_lane_eco))
+$(eval $(call level_views,cma_top_eco,$(BUILD)/cma_top,cma_lane_eco cma_update,$(BUILD)/cma_top_eco))
 
 # The check on faulty copies of the update partition's views
 .PHONY: views-negatives

@@ -27,6 +27,24 @@ for level in cma_lane cma_update cma_top; do
 done
 steps="$steps check_negatives clock_slew_negatives flat_negatives"
 
+# The late change: the lane after its layout ECO, and the closed top with
+# that lane. Their sign-off runs go in the tree that make builds in
+# build/eco/root, where the patched sources stand in for the frozen ones.
+steps="$steps signoff_cma_lane_eco signoff_cma_top_eco"
+for mode in func shift; do
+    for corner in SS FF; do
+        steps="$steps flat_eco_${mode}_$corner"
+    done
+done
+for level in cma_lane_eco cma_top_eco; do
+    for corner in SS TT FF; do
+        for mode in func shift; do
+            steps="$steps clock_slew_${level}_${mode}_$corner"
+        done
+    done
+done
+steps="$steps scan_cma_lane_eco scan_cma_top_eco four_state_eco tap_latency_eco floorplan_cma_lane_eco slvt_cma_lane_eco"
+
 if [ $# -eq 0 ]; then
     passed=0
     failed=0
@@ -48,7 +66,45 @@ fi
 
 name="$1"
 rm -f "$out/$name.status"
+
+# The ECO'd design's runs, partition views and databases, each under the
+# name of its level, for the scripts that read one folder of levels
+eco_root=build/eco/root
+eco_runs=build/eco/runs
+eco_views=build/eco/views
+if [[ "$name" == *_eco* ]]; then
+    mkdir -p "$eco_runs" "$eco_views"
+    ln -sfn ../../signoff/cma_lane_eco "$eco_runs/cma_lane"
+    ln -sfn ../../signoff/cma_update "$eco_runs/cma_update"
+    ln -sfn ../../signoff/cma_top_eco "$eco_runs/cma_top"
+    ln -sfn ../../cma_lane_eco "$eco_views/cma_lane"
+    ln -sfn ../../cma_update "$eco_views/cma_update"
+fi
+
 case "$name" in
+    signoff_*_eco)
+        command=(env -C "$eco_root" signoff run "signoff/${name#signoff_}.toml" --out "build/signoff/${name#signoff_}"
+            -j "${SIGNOFF_THREADS:-$THREADS}" --record) ;;
+    flat_eco_*)
+        IFS=_ read -r _ _ mode corner <<< "$name"
+        command=(env FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_RUNS="$eco_runs" FLAT_VIEWS="$eco_views"
+            FLAT_OUT=build/flat_eco sta -no_init -exit scripts/flat_timing.tcl) ;;
+    clock_slew_cma_*_eco_*)
+        IFS=_ read -r _ _ _ level _ mode corner <<< "$name"
+        command=(env CLOCK_SLEW_LEVEL="cma_$level" CLOCK_SLEW_CORNER="$corner" CLOCK_SLEW_MODE="$mode"
+            CLOCK_SLEW_RUNS="$eco_runs" CLOCK_SLEW_VIEWS="$eco_views" CLOCK_SLEW_OUT=build/clock_slew_check_eco
+            sta -no_init -exit scripts/check_clock_slew.tcl) ;;
+    scan_cma_lane_eco)
+        command=(env THREADS="$THREADS" SCAN_SHIFT_ODB=build/cma_lane_eco/6_final.odb SCAN_SHIFT_NAME=cma_lane_eco
+            scripts/scan_shift.sh cma_lane 6_final) ;;
+    scan_cma_top_eco)
+        command=(env THREADS="$THREADS" SCAN_SHIFT_ODB_cma_lane=build/cma_lane_eco/6_final.odb SCAN_SHIFT_NAME=cma_top_eco
+            scripts/scan_shift.sh cma_top 6_final) ;;
+    four_state_eco | tap_latency_eco)
+        command=(bash "$eco_root/scripts/${name%_eco}.sh") ;;
+    floorplan_cma_lane_eco | slvt_cma_lane_eco)
+        command=(env CHECK_ODB=build/cma_lane_eco/6_final.odb CHECK_PLACED_ODB=build/cma_lane/3_1_place_gp.odb
+            openroad -threads "$THREADS" -no_init -no_splash -exit "scripts/check_${name%%_*}.tcl") ;;
     # the faulty cases first, since the check names below are patterns
     clock_slew_negatives)
         command=(tests/cases/clock_slew/run.sh build/signoff) ;;

@@ -47,8 +47,11 @@ done
 
 declare -A databases
 databases[$level]="${SCAN_SHIFT_ODB:-build/$level/$stage.odb}"
+# SCAN_SHIFT_ODB_cma_lane (or _cma_update) puts another database of that
+# partition in the top, such as the lane after a layout ECO.
 for partition in $partitions; do
-    databases[$partition]="build/$partition/$partition_stage.odb"
+    override="SCAN_SHIFT_ODB_$partition"
+    databases[$partition]="${!override:-build/$partition/$partition_stage.odb}"
 done
 for name in $level $partitions; do
     for file in "${databases[$name]}" "build/$name/scan_chains.txt"; do
@@ -56,9 +59,9 @@ for name in $level $partitions; do
     done
 done
 
-work="build/scan_sim/$level"
+work="build/scan_sim/${SCAN_SHIFT_NAME:-$level}"
 if [ -n "$fault" ]; then
-    work="build/scan_sim/${level}_fault_${fault%% *}"
+    work="build/scan_sim/${SCAN_SHIFT_NAME:-$level}_fault_${fault%% *}"
 fi
 rm -rf "$work"
 start=$SECONDS
