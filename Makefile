@@ -162,6 +162,17 @@ runs/%_route.png: $(BUILD)/%/6_final.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$*/6_final.def $@ --width 1200 \
 	    $(foreach f,$(picture_lefs) $(picture_lefs_$*),--lef $(f)) > $(BUILD)/$*/logs/route_picture.log 2>&1
 
+# Floorplan maps of the closed top and of the top with the ECO'd lane:
+# partitions, the top's own logic, and its fill in the channels
+.PHONY: map-pictures
+map-pictures: runs/cma_top_map.png runs/cma_top_eco_map.png
+map_lefs := $(kit_lef)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+runs/cma_top_map.png: $(BUILD)/cma_top/6_final.def $(BUILD)/cma_lane/cma_lane.lef $(BUILD)/cma_update/cma_update.lef scripts/level_map_png.py
+	$(PYTHON_EXE) scripts/level_map_png.py $< $@ $(foreach f,$(map_lefs) $(filter %.lef,$^),--lef $(f))
+$(BUILD)/cma_top_eco/6_final.def: $(BUILD)/cma_top_eco/6_final.gds ;
+runs/cma_top_eco_map.png: $(BUILD)/cma_top_eco/6_final.def $(BUILD)/cma_lane_eco/cma_lane.lef $(BUILD)/cma_update/cma_update.lef scripts/level_map_png.py
+	$(PYTHON_EXE) scripts/level_map_png.py $< $@ $(foreach f,$(map_lefs) $(filter %.lef,$^),--lef $(f))
+
 # The workload at 2, 4 and 8 MACs per lane, with the pass cycles of each
 .PHONY: macs-sweep
 macs-sweep:
