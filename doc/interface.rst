@@ -160,7 +160,9 @@ Pin              Dir  Width Meaning
 In a filter or correlation filter phase the lane takes each valid tap word as
 the next tap of the current symbol (or symbol pair at M = 8), in the order
 ``k = 0..14``, and at M = 2 the same word is valid in two consecutive cycles.
-Outside these phases ``tap_valid`` is ignored.  The lane then sends three
+The first tap word must not arrive in the four cycles after ``seq_start``,
+because the lane fills its sample window in those cycles.  The top presents
+it five cycles after the start.  Outside these phases ``tap_valid`` is ignored.  The lane then sends three
 words on ``grd_``: the error energy, then ``Px`` and ``Py``, all unsigned.
 It sends them only after the last error (or output) word of the phase is in
 the error buffer.

@@ -513,11 +513,16 @@ def prepare(proof, work):
     with open(gold_json) as handle:
         gold = json.load(handle)["modules"][level]
 
-    # Gate netlist: the one mutation of the draw
-    mutation = proof["mutation"]
-    cell = find_mutation(gold, mutation)
-    command = f"mutate -mode {mutation['mode']} -module {level} -cell {cell} -port {mutation['port']}"
-    command += f" -portbit {mutation.get('bit', 0)}"
+    # Gate netlist: the one mutation of the draw. A rule proof has none, so both sides
+    # are the RTL and the proof shows only its own properties.
+    mutation = proof.get("mutation")
+    if mutation:
+        cell = find_mutation(gold, mutation)
+        command = f"mutate -mode {mutation['mode']} -module {level} -cell {cell} -port {mutation['port']}"
+        command += f" -portbit {mutation.get('bit', 0)}"
+    else:
+        cell = "-"
+        command = ""
     gate_json = os.path.join(work, "gate.json")
     both_json = os.path.join(work, "both.json")
     script = os.path.join(work, "gate.ys")
@@ -634,9 +639,11 @@ def prove(proof, work, steps, timeout):
             detail = ", BMC did not finish"
     with open(os.path.join(work, "labels.json")) as handle:
         labels = json.load(handle)
+    if "mutation" not in proof:
+        verdict = {"equivalent": "holds", "differs": "fails"}.get(verdict, verdict)
     for name in ("bmc.log", "prove.log"):
         path = os.path.join(work, name)
-        if verdict == "differs" and os.path.exists(path):
+        if verdict in ("differs", "fails") and os.path.exists(path):
             broken = broken_checks(path, labels)
             if broken:
                 step, failing = broken[0]
