@@ -5,7 +5,7 @@
 # depends on them. The top, which runs alone after its partitions, takes 8.
 THREADS ?= 4
 THREADS_cma_top ?= 8
-# Each top sign-off run; the frozen and the ECO'd top are signed off side by side
+# Threads of each top sign-off run
 SIGNOFF_THREADS_TOP ?= 4
 DEFINES ?=
 export FLOW_HOME ?= /opt/orfs/flow

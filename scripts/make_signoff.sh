@@ -81,6 +81,14 @@ if [[ "$name" == *_eco* ]]; then
     ln -sfn ../../cma_update "$eco_views/cma_update"
 fi
 
+# A top's sign-off run takes about 20 GB, so the two tops cannot go side by
+# side. make orders them; this wait covers a make that started them together.
+if [ "$name" = signoff_cma_top_eco ]; then
+    while [ ! -f "$out/signoff_cma_top.status" ]; do
+        sleep 60
+    done
+fi
+
 case "$name" in
     signoff_*_eco)
         command=(env -C "$eco_root" signoff run "signoff/${name#signoff_}.toml" --out "build/signoff/${name#signoff_}"
