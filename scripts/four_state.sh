@@ -59,7 +59,7 @@ design_verdict="$verdict"
 # The same RTL with the sequencer never asking for the default warm-start set
 rm -rf "$out/no_warm_default"
 mkdir -p "$out/no_warm_default"
-cp -r rtl "$out/no_warm_default/rtl"
+cp -rL rtl "$out/no_warm_default/rtl"
 sed -i "s/cfg_warm_default <= ~warm_flag;/cfg_warm_default <= 1'b0;/" "$out/no_warm_default/rtl/cma_top_sequencer.v"
 if [ "$(grep -c "cfg_warm_default <= 1'b0;" "$out/no_warm_default/rtl/cma_top_sequencer.v")" != 1 ]; then
     echo "FOUR STATE FAIL: the warm-start request was not found in cma_top_sequencer.v"

@@ -112,6 +112,7 @@ case "$name" in
         command=(bash "$eco_root/scripts/${name%_eco}.sh") ;;
     floorplan_cma_lane_eco | slvt_cma_lane_eco)
         command=(env CHECK_ODB=build/cma_lane_eco/6_final.odb CHECK_PLACED_ODB=build/cma_lane/3_1_place_gp.odb
+            CHECK_CHAINS=build/cma_lane/scan_chains.txt
             openroad -threads "$THREADS" -no_init -no_splash -exit "scripts/check_${name%%_*}.tcl") ;;
     # the faulty cases first, since the check names below are patterns
     clock_slew_negatives)

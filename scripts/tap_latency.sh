@@ -338,7 +338,7 @@ fi
 # Broken copy: a second broadcast register in every tap pair
 rm -rf "$out/pair_stage"
 mkdir -p "$out/pair_stage"
-cp -r rtl "$out/pair_stage/rtl"
+cp -rL rtl "$out/pair_stage/rtl"
 pair="$out/pair_stage/rtl/cma_top_tap_pair.v"
 sed -i \
     -e 's/^\( *\)tap_idx <= tap_idx_in;/\1tap_idx_extra <= tap_idx_in;\n\1tap_idx <= tap_idx_extra;/' \
@@ -367,7 +367,7 @@ fi
 # assertion gets its chance to report.
 rm -rf "$out/relations"
 mkdir -p "$out/relations"
-cp -r rtl "$out/relations/rtl"
+cp -rL rtl "$out/relations/rtl"
 update="$out/relations/rtl/cma_update.v"
 lane="$out/relations/rtl/cma_lane.v"
 sed -i \
@@ -397,7 +397,7 @@ done
 # Broken copy: a second tap input register in every lane, which no single-stage assertion sees
 rm -rf "$out/lane_stage"
 mkdir -p "$out/lane_stage"
-cp -r rtl "$out/lane_stage/rtl"
+cp -rL rtl "$out/lane_stage/rtl"
 lane="$out/lane_stage/rtl/cma_lane.v"
 sed -i \
     -e 's/^\( *\)tap_valid_q <= tap_valid;/\1tap_valid_extra <= tap_valid;\n\1tap_valid_q <= tap_valid_extra;/' \

@@ -20,6 +20,19 @@ check_supplies
 
 rename_instance_nets
 
+# Stitching moves a top's scan_out[i] off the last partition's output net,
+# which keeps the port's name. Verilog reads that name as the port bit, so
+# the written netlist would join the partition's pin to the port.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+        $net rename ${name}_link
+        puts "net $name renamed ${name}_link"
+    }
+}
+
 # The extractor drops the router's patches, so the database, the DEF for
 # the GDS and the netlist are written first.
 write_db $build/6_final.odb

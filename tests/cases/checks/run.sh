@@ -92,7 +92,7 @@ expect top_floorplan "CHECK_ODB=$out/cma_top/3_place.odb" check_floorplan.tcl \
     "smp_valid is not on the west edge" \
     "chain 0 ends on the reset synchronizer's first stage u_reset.u_sync.first_stage_reg" \
     "ends on the reset synchronizer's first stage u_reset.u_sync.first_stage_reg" \
-    "chain 3 passes from axi_clk to clk" \
+    "chain 3 passes from clk to axi_clk" \
     "chains are not balanced" \
     "signal nets above M7: 1"
 
