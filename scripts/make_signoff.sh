@@ -81,10 +81,10 @@ if [[ "$name" == *_eco* ]]; then
     ln -sfn ../../cma_update "$eco_views/cma_update"
 fi
 
-# A top's sign-off run takes about 20 GB, so the two tops cannot go side by
-# side. make orders them; this wait covers a make that started them together.
-if [ "$name" = signoff_cma_top_eco ]; then
-    while [ ! -f "$out/signoff_cma_top.status" ]; do
+# A top's sign-off run takes up to about 18 GB, and the two tops go side
+# by side, so each waits until that much memory and some margin is free.
+if [[ "$name" == signoff_cma_top* ]]; then
+    until [ "$(awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo)" -ge 22 ]; do
         sleep 60
     done
 fi
