@@ -6,7 +6,7 @@
 THREADS ?= 4
 THREADS_cma_top ?= 8
 # Threads of each top sign-off run
-SIGNOFF_THREADS_TOP ?= 4
+SIGNOFF_THREADS_TOP ?= 8
 DEFINES ?=
 export FLOW_HOME ?= /opt/orfs/flow
 

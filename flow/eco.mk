@@ -75,7 +75,8 @@ eco-signoff-top: $(eco_lane) $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree
 
 # make signoff signs off the ECO'd lane and the top with it, and runs every
 # own check on the ECO'd design (scripts/make_signoff.sh names the steps).
-# The two top sign-off runs go side by side (see scripts/make_signoff.sh).
+# The two top sign-off runs go one after the other, since each peaks at
+# about 31 GB.
 eco_so_runs := $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_top_eco.status
 eco_so_flat := $(foreach m,func shift,$(foreach c,SS FF,$(so)/flat_eco_$(m)_$(c).status))
 eco_so_slew := $(foreach l,cma_lane_eco cma_top_eco,$(foreach c,SS TT FF,$(foreach m,func shift,$(so)/clock_slew_$(l)_$(m)_$(c).status)))
@@ -85,7 +86,7 @@ eco_so_rtl := $(so)/four_state_eco.status $(so)/tap_latency_eco.status
 $(so)/signoff_cma_lane_eco.status: $(eco_lane) $(BUILD)/cma_lane_eco/1_synth.v $(eco_root)/.tree $(so)/signoff_cma_lane.status FORCE
 	@$(call so_step,signoff_cma_lane_eco)
 $(so)/signoff_cma_top_eco.status: $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree signoff/cma_top.bumps.toml \
-    $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update.status FORCE
+    $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update.status $(so)/signoff_cma_top.status FORCE
 	@SIGNOFF_THREADS=$(SIGNOFF_THREADS_TOP) $(call so_step,signoff_cma_top_eco)
 $(eco_so_flat): $(eco_so_runs) $(so)/signoff_cma_update.status FORCE
 	@$(call so_step,$(basename $(notdir $@)))

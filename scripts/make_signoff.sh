@@ -81,10 +81,10 @@ if [[ "$name" == *_eco* ]]; then
     ln -sfn ../../cma_update "$eco_views/cma_update"
 fi
 
-# A top's sign-off run takes up to about 18 GB, and the two tops go side
-# by side, so each waits until that much memory and some margin is free.
+# A top's sign-off run peaks at about 31 GB, so make runs the two tops one
+# after the other, and each waits until that much memory is free.
 if [[ "$name" == signoff_cma_top* ]]; then
-    until [ "$(awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo)" -ge 22 ]; do
+    until [ "$(awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo)" -ge 32 ]; do
         sleep 60
     done
 fi

@@ -1,0 +1,130 @@
+signoff-6: make signoff on a clean clone, frozen and ECO'd design
+==================================================================
+
+This run rebuilt every level from a clean clone of the repository, placed
+beside the working tree so that the lock is compared, and then the late
+change by ECO on the closed lane.  ``make signoff`` now signs off five
+configurations (``cma_lane``, ``cma_update``, ``cma_top``, ``cma_lane_eco``
+and ``cma_top_eco``) and runs every own check on both designs.
+
+How the run went
+----------------
+
+``make -j3 signoff`` started in an empty build folder at ``ba1f1e6`` and was
+restarted in the same clone, each time after ``git pull``.  The stamps hash
+the content of each stage's inputs, so a restart rebuilds only the stages
+whose inputs changed, but every sign-off run and check runs again.
+
+=========== ======== ===========================================================
+Commit      Started  Why
+=========== ======== ===========================================================
+``ba1f1e6`` 22:59    first start, stopped after four minutes to add the ECO steps
+``a1bc93b`` 23:03    the ECO'd lane and top, their sign-off runs and own checks
+``3c33c0f`` 01:50    pulled while running (no restart): the step wait for the
+                     two tops, the mutant proofs of mutants-4, the interface
+                     specification's first tap word
+``7ad3507`` 02:16    the final netlist's port names (below), the own checks on
+                     the ECO'd tree
+``18a652e`` 02:18    the two top sign-off runs side by side
+=========== ======== ===========================================================
+
+At ``7ad3507`` the final stage of every level ran again.  The partitions'
+databases, netlists and DEFs came out byte for byte the same, so their GDS
+and views stood.  Their SPEF header carries the date, so the lane's ECO ran
+again on the same inputs.  The top's ECO rounds did not run again.
+
+The partitions
+--------------
+
+Both partitions give SIGNOFF PASS, with the figures of signoff-5::
+
+    SIGNOFF PASS cma_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cma_update: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release runs (``signoff run --release``, which compares the figures with
+``runs/signoff.csv``) passed too::
+
+    SIGNOFF PASS cma_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cma_update: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top
+-------
+
+=============== ========== ======== ========== ===========================================
+Stage           Setup SS   Hold FF  Time       Note
+=============== ========== ======== ========== ===========================================
+clock tree      +19.8 ps   +7.0 ps  358 s      sink spread 156.8 ps, ports 10.1 ps (estimates)
+global route    -21.7 ps   +1.6 ps  759 s      0 overflow, 1,713 hold buffers
+detailed route  --         --       1,405 s    0 markers, 20.0 GB
+ECO round 1     +1.6 ps    +7.5 ps  2,497 s    597 cells, 2 route attempts, 0 markers
+ECO round 2     +1.6 ps    +7.5 ps  18 s       no misses, passed through
+final           +1.6 ps    +16.0 ps 734 s      sink spread 131.2 ps, ports 23.5 ps
+=============== ========== ======== ========== ===========================================
+
+The miss at global route is the gating check of ``u_sequencer.u_best_gate``,
+whose enable comes from ``clk_rst_reg`` through the reset's fanout buffers,
+and which the ECO round repairs on extracted parasitics::
+
+    Startpoint: clk_rst_reg (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_sequencer.u_best_gate.u_icg
+              (rising clock gating-check end-point clocked by clk)
+                                 -21.7   slack (VIOLATED)
+
+The ECO round's detailed route stopped once on ``[ERROR DRT-1231] Pin
+u_capture.square_q\[7\]_reg/D does not have access point``, in the router's
+second optimization pass.  The flop already had a free site on either side,
+so the padded legalization moved nothing (``Total cells: 0``).  Its nets
+lost their wires, and the second child session routed to 0 markers::
+
+    misses before    hold at SS -20.6 ps, hold at FF -21.9 ps, 35 slew
+    clock repeaters   1 moved
+    eco cells         597
+    eco nets          514
+    route attempts    2
+    router markers    0
+    misses after     none
+
+The scan outputs
+----------------
+
+The first start's scan shift simulation of the top failed on every chain,
+each 92 or 93 stages short, with every stage holding the right bit::
+
+    chain  0  length  958  expected 1051  inversion even  stages wrong    0  FAIL
+
+Stitching moves ``scan_out[i]`` from the update partition's output net to the
+end of the top's own segment, and that net kept the port's name.
+``write_verilog`` writes it as ``scan_out[0]``, which Verilog reads as the port
+bit, so the written netlist joined ``u_update/scan_out[0]`` to the port beside
+the segment's output buffer.  The database and the GDS were right.  The final
+stage now renames such a net (``scan_out[0]_link``)::
+
+    net scan_out[0] renamed scan_out[0]_link
+
+and on the new final netlist all 16 chains shift through::
+
+    chain 15  length 1050  expected 1050  inversion even  stages wrong    0  PASS
+    SCAN SHIFT PASS
+
+Sign-off's equivalence and RTL checks compare only with ``scan_en`` low and
+leave the scan outputs out, so they could not see it.
+
+The late change
+---------------
+
+The lane's ECO (``make eco-lane``) on this run's closed lane gave the figures
+of run record eco-1::
+
+    registers changed 88
+    cells removed     581
+    cells added       729
+    cells moved       0 (0.00 %)
+    nets rerouted     968
+    misses after      none
+
+    SIGNOFF PASS cma_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cma_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults    (--release)
+
+The ECO'd configurations run in the tree under ``build/eco/root``, which has
+no locked files beside it, so ``lock`` is not applicable there.  They include
+the same locked limits as the frozen configurations, whose runs compare them.

@@ -84,12 +84,14 @@ needs a reason from a report, a review or a failing test.
 | `make views` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and closed database in `build/views/` |
 | `make pin-budgets` | the partitions' pin orders and budgets in `doc/pins/` |
 | `make eco` | the late change's patches applied to a copy of the sources in `build/eco/src`, and the bench run there |
+| `make eco-lane`, `eco-layout` | the late change as a layout ECO on the closed lane, and the top's GDS with the ECO'd lane |
+| `make eco-signoff-lane`, `eco-signoff-top` | `signoff` on the ECO'd lane and on the top with it, in the tree `build/eco/root` where the patched sources stand in |
 | `make mutant-proofs` | the proofs that the surviving mutants are equivalent |
-| `make signoff` | the same from a clean checkout, then `signoff` at every level and the project's own checks (`scripts/make_signoff.sh`) |
+| `make signoff` | the same from a clean checkout with the late change's ECO, then `signoff` on `cma_lane`, `cma_update`, `cma_top`, `cma_lane_eco` and `cma_top_eco`, and the project's own checks on both designs (`scripts/make_signoff.sh`) |
 | `make ci` | the test command: sign-off of the sources, coverage and mutants at every level, the lane through global placement with its floorplan checks, and the early sign-off runs |
 | `make scan-shift`, `four-state`, `tap-latency` | the scan shift simulation of every level, the four-state reset simulation and the tap latency check |
 | `make check-layout`, `check-negatives` | the floorplan, layer and SLVT checks on the final databases, and the faulty copies that each must fail |
-| `make pictures`, `route-pictures` | the layout pictures in `runs/` |
+| `make pictures`, `route-pictures`, `map-pictures` | the layout pictures in `runs/`, and the floorplan maps of the closed and the ECO'd top |
 | `make stage-times` | the runtime and peak memory of every stage that the build ran (`scripts/stage_times.py`) |
 | `make lane-sizes`, `macs-sweep` | the lane synthesized at 2, 4 and 8 MACs, and the workload's pass length at each |
 | `python3 model/make_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
@@ -101,8 +103,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module
 (`$PYTHON_EXE`), the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`,
 and the sign-off command `signoff`, which judges every level; only its
 SIGNOFF PASS signs the design off. The partitions run at 4 threads and the
-top at 8; the thread count is part of every stage's stamp, because the
-router's result depends on it. A stage reruns when the content of one of its
+top at 8, as does each top sign-off run (`SIGNOFF_THREADS_TOP`). A top's
+sign-off run peaks at about 31 GB, so the two tops are signed off one after
+the other. The thread count is part of every stage's stamp, because the router's result
+depends on it. A stage reruns when the content of one of its
 inputs changes.
 
 The project's own checks cover what `signoff` does not judge:
