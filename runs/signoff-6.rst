@@ -28,6 +28,20 @@ Commit      Started  Why
 ``18a652e`` 02:18    the two top sign-off runs side by side
 =========== ======== ===========================================================
 
+At ``18a652e`` the two top sign-off runs started side by side, each at 4
+threads.  The ECO'd top's run was stopped by the kernel's out-of-memory
+killer 25 minutes in, after its grid check::
+
+    Out of memory: Killed process 16952 (python3) total-vm:35676928kB, anon-rss:31317852kB
+
+so a top's run peaks at about 31 GB, not the 21 GB that had been read early
+in the closed top's run.  The closed top's run went on.  The ECO'd top's run
+was then started alone at 8 threads by the same step
+(``scripts/make_signoff.sh signoff_cma_top_eco``) once the closed top's run
+had ended, and the steps that read it (its flat timing and clock slew checks)
+ran after it, one at a time, once ``make`` had ended.  The Makefile now
+orders the two tops one after the other at 8 threads.
+
 At ``7ad3507`` the final stage of every level ran again.  The partitions'
 databases, netlists and DEFs came out byte for byte the same, so their GDS
 and views stood.  Their SPEF header carries the date, so the lane's ECO ran
