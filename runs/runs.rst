@@ -76,4 +76,13 @@ signoff-5 cma_top    grt       -7.0   -32.6    +23.7 0        --    --         s
 signoff-5 cma_top    droute    --     --       --    --       0     --         signoff-5
 signoff-5 cma_top    eco 1     --     --       --    --       163   --         signoff-5
 top-7     cma_top    eco 1     +2.0   0        +7.5  --       0     --         top-7
+signoff-6 cma_lane   sign-off  +23.5  0        +6.9  --       0     4,132      signoff-6
+signoff-6 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      signoff-6
+signoff-6 cma_top    cts       +19.8  0        +7.0  --       --    --         signoff-6
+signoff-6 cma_top    grt       -21.7  -57.7    +1.6  0        --    --         signoff-6
+signoff-6 cma_top    droute    --     --       --    --       0     --         signoff-6
+signoff-6 cma_top    eco 1     +1.6   0        +7.5  --       0     --         signoff-6
+signoff-6 cma_top    final     +1.6   0        +16.0 --       0     --         signoff-6
+signoff-6 cma_top    sign-off  +21.4  0        +15.1 --       0     1,815      signoff-6
+signoff-6 cma_lane   eco       +23.6  0        +6.5  --       0     4,143      signoff-6
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========
