@@ -414,8 +414,9 @@ The spine plan holds the registers on both sides of a partition pin within
 30 ps, and the top's port registers within 30 ps of its mean arrival.  It
 does not bound the spread over all of the top's own registers.  On top-6
 that spread was 78.2 ps at SS (flow report of the final layout), and with
-the repeaters of the current tree it is 155.5 ps at the clock stage
-(estimates, run record signoff-5), with the port registers within 10.2 ps.
+the repeaters of the current tree it is 131.2 ps on the final layout of run
+record signoff-6 (156.8 ps at its clock stage), with the port registers
+within 23.5 ps.
 The spread is limited by the top's registers lying scattered over 537 um
 of channels.  The builder balances each tree on its own estimates, and the
 spine can only delay a tree at its head, so registers on short branches

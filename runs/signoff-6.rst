@@ -98,6 +98,27 @@ lost their wires, and the second child session routed to 0 markers::
     router markers    0
     misses after     none
 
+The top's sign-off run, on the final database with the renamed nets::
+
+    SIGNOFF PASS cma_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================== ====================================================
+Figure                      ``cma_top``
+=========================== ====================================================
+Setup at SS                 +21.4 ps
+Hold at FF, TT, SS          +15.1 ps, +18.6 ps, +18.1 ps
+Port register skew at SS    clk 23.5 ps (129 registers), axi_clk 5.6 ps (90)
+Clock-pin slew at TT        28.6 ps
+Static IR drop              1.59% VDD, 1.57% VSS
+Power, workload             100.6 mW, partitions included
+Placed cells                12,708 of its own; 120,019 logic cells in all levels
+Run time                    7,342 s at 4 threads, beside the ECO'd top's run
+                            for its first 25 minutes
+=========================== ====================================================
+
+Its DRC check ran the deck on 292 of the die's 1,458 windows, as it draws
+them, with no marker beyond the 19 rules that stock blocks break too.
+
 The scan outputs
 ----------------
 
@@ -142,3 +163,35 @@ of run record eco-1::
 The ECO'd configurations run in the tree under ``build/eco/root``, which has
 no locked files beside it, so ``lock`` is not applicable there.  They include
 the same locked limits as the frozen configurations, whose runs compare them.
+
+Own checks
+----------
+
+``scripts/make_signoff.sh`` counts 63 steps.  On the frozen design every one
+passed in this run:
+
+=============================== =========================================================
+Step                            Result
+=============================== =========================================================
+flat timing, func SS            setup +21.4 ps, hold +18.1 ps, every net with parasitics
+flat timing, func FF            setup +107.3 ps, hold +6.9 ps
+flat timing, shift SS           setup +4,641.4 ps, hold +18.1 ps
+flat timing, shift FF           setup +4,762.5 ps, hold +6.9 ps
+clock slew, 18 runs             worst tree pins 46.8 ps (lane), 49.7 ps (update),
+                                68.3 ps (top, ``spine_tap_u_lane2/A``), all at SS
+scan shift                      all 16 chains of each level
+floorplan and layers            pass at every level
+SLVT share                      8.7% lane, 7.7% update, 12.2% top
+four-state reset                pass, 206,200 clk cycles; the copy without the warm
+                                start fails as it must
+tap latency                     298,800 words, 0 wrong
+faulty cases                    floorplan and scan checks, clock slew, flat timing
+=============================== =========================================================
+
+On the ECO'd lane the clock slew check reads 46.2 ps at worst, the scan
+shift, floorplan (8.8% SLVT) and the four-state and tap latency runs on the
+patched sources pass, and the top's scan shift with the ECO'd lanes passes
+through all 16 chains.  The first start's four-state and tap latency runs on
+the patched tree failed because they copied the tree's ``rtl`` link rather
+than its files (``cp -rL`` now), and the ECO'd lane's floorplan check found no
+chain file beside the ECO's database (it now reads the lane's).
