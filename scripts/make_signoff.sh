@@ -14,7 +14,7 @@ for mode in func shift; do
         steps="$steps flat_${mode}_$corner"
     done
 done
-for level in cma_lane cma_update cma_top; do
+for level in cma_lane cma_update cma_top cma_lane_eco cma_top_eco; do
     for corner in SS TT FF; do
         for mode in func shift; do
             steps="$steps clock_slew_${level}_${mode}_$corner"
@@ -34,13 +34,6 @@ steps="$steps signoff_cma_lane_eco signoff_cma_top_eco"
 for mode in func shift; do
     for corner in SS FF; do
         steps="$steps flat_eco_${mode}_$corner"
-    done
-done
-for level in cma_lane_eco cma_top_eco; do
-    for corner in SS TT FF; do
-        for mode in func shift; do
-            steps="$steps clock_slew_${level}_${mode}_$corner"
-        done
     done
 done
 steps="$steps scan_cma_lane_eco scan_cma_top_eco four_state_eco tap_latency_eco floorplan_cma_lane_eco slvt_cma_lane_eco"
