@@ -77,7 +77,7 @@ eco-signoff-top: $(eco_lane) $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree
 # own check on the ECO'd design (scripts/make_signoff.sh names the steps).
 # The two top sign-off runs go one after the other, since each peaks at
 # about 31 GB.
-eco_so_runs := $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_top_eco.status
+eco_so_runs := $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update_eco.status $(so)/signoff_cma_top_eco.status
 eco_so_flat := $(foreach m,func shift,$(foreach c,SS FF,$(so)/flat_eco_$(m)_$(c).status))
 eco_so_slew := $(foreach l,cma_lane_eco cma_top_eco,$(foreach c,SS TT FF,$(foreach m,func shift,$(so)/clock_slew_$(l)_$(m)_$(c).status)))
 eco_so_layout := $(foreach s,scan floorplan slvt,$(so)/$(s)_cma_lane_eco.status) $(so)/scan_cma_top_eco.status
@@ -85,8 +85,10 @@ eco_so_rtl := $(so)/four_state_eco.status $(so)/tap_latency_eco.status
 
 $(so)/signoff_cma_lane_eco.status: $(eco_lane) $(BUILD)/cma_lane_eco/1_synth.v $(eco_root)/.tree $(so)/signoff_cma_lane.status FORCE
 	@$(call so_step,signoff_cma_lane_eco)
+$(so)/signoff_cma_update_eco.status: $(call partition_build,cma_update) $(eco_root)/.tree $(so)/signoff_cma_update.status FORCE
+	@$(call so_step,signoff_cma_update_eco)
 $(so)/signoff_cma_top_eco.status: $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree signoff/cma_top.bumps.toml \
-    $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update.status $(so)/signoff_cma_top.status FORCE
+    $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update_eco.status $(so)/signoff_cma_top.status FORCE
 	@SIGNOFF_THREADS=$(SIGNOFF_THREADS_TOP) $(call so_step,signoff_cma_top_eco)
 $(eco_so_flat): $(eco_so_runs) $(so)/signoff_cma_update.status FORCE
 	@$(call so_step,$(basename $(notdir $@)))

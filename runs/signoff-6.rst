@@ -86,9 +86,9 @@ and which the ECO round repairs on extracted parasitics::
 
 The ECO round's detailed route stopped once on ``[ERROR DRT-1231] Pin
 u_capture.square_q\[7\]_reg/D does not have access point``, in the router's
-second optimization pass.  The flop already had a free site on either side,
-so the padded legalization moved nothing (``Total cells: 0``).  Its nets
-lost their wires, and the second child session routed to 0 markers::
+second optimization pass.  The padded legalization moved nothing (``Total
+cells: 0``), which we have not explained yet.  The flop's nets lost their
+wires, and the second child session routed to 0 markers::
 
     misses before    hold at SS -20.6 ps, hold at FF -21.9 ps, 35 slew
     clock repeaters   1 moved
@@ -159,6 +159,44 @@ of run record eco-1::
 
     SIGNOFF PASS cma_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cma_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults    (--release)
+
+The ECO'd lane's release run came from the first start; at ``7ad3507`` the
+ECO ran again on the same inputs, and its sign-off figures came out the same
+(setup +23.6 ps, hold +6.5 ps, 31,072 cells, IR 0.57%).
+
+The ECO'd top's sign-off run, alone at 8 threads after the closed top's,
+failed only on ``levels``, since the update partition's run that vouches for
+it was made on the frozen sources, and the update's bench reads the lane's
+error unit.  ``make signoff`` now signs off the update partition in the
+patched tree too, and the ECO'd top takes that report; that was not run
+through the ECO'd top in this session::
+
+    SIGNOFF FAIL cma_top_eco (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
+        fail cma_update: .../cma_update/report.json says PASS, but changed since: rtl/cma_lane_error.v
+
+Its flat timing and clock slew checks read the netlist and the extraction
+that its run writes in its first minutes, and ran while the rest of it went
+on.  Before and after the late change:
+
+============================ ========================= =========================
+Figure                       frozen                    ECO'd
+============================ ========================= =========================
+lane instances moved         --                        0 of 30,844 (at most 925)
+lane instances added,        --                        729, 581
+removed
+lane setup / hold            +23.5 / +6.9 ps           +23.6 / +6.5 ps
+top setup / hold             +21.4 / +15.1 ps          +21.4 / +15.1 ps
+flat func SS (setup / hold)  +21.4 / +18.1 ps          +21.4 / +18.1 ps
+flat func FF                 +107.3 / +6.9 ps          +107.3 / +6.5 ps
+flat shift SS                +4,641.4 / +18.1 ps       +4,641.4 / +18.1 ps
+flat shift FF                +4,762.5 / +6.9 ps        +4,762.5 / +6.5 ps
+lane IR drop                 0.57%                     0.57%
+top IR drop (VDD, VSS)       1.59%, 1.57%              1.59%, 1.57%
+DRC markers beyond stock     0 at both levels          0 at both levels
+============================ ========================= =========================
+
+The flat hold at FF moves from +6.9 to +6.5 ps, as the lane's own hold at
+FF does.
 
 The ECO'd configurations run in the tree under ``build/eco/root``, which has
 no locked files beside it, so ``lock`` is not applicable there.  They include

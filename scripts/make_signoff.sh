@@ -30,7 +30,7 @@ steps="$steps check_negatives clock_slew_negatives flat_negatives"
 # The late change: the lane after its layout ECO, and the closed top with
 # that lane. Their sign-off runs go in the tree that make builds in
 # build/eco/root, where the patched sources stand in for the frozen ones.
-steps="$steps signoff_cma_lane_eco signoff_cma_top_eco"
+steps="$steps signoff_cma_lane_eco signoff_cma_update_eco signoff_cma_top_eco"
 for mode in func shift; do
     for corner in SS FF; do
         steps="$steps flat_eco_${mode}_$corner"
@@ -83,6 +83,10 @@ if [[ "$name" == signoff_cma_top* ]]; then
 fi
 
 case "$name" in
+    signoff_cma_update_eco)
+        # the closed update partition, judged with the patched sources
+        command=(env -C "$eco_root" signoff run signoff/cma_update.toml --out build/signoff/cma_update_eco
+            -j "${SIGNOFF_THREADS:-$THREADS}") ;;
     signoff_*_eco)
         command=(env -C "$eco_root" signoff run "signoff/${name#signoff_}.toml" --out "build/signoff/${name#signoff_}"
             -j "${SIGNOFF_THREADS:-$THREADS}" --record) ;;

@@ -37,6 +37,9 @@ name = "cma_update"
 lef = "build/cma_update/cma_update.lef"
 gds = "build/cma_update/6_final.gds"
 lib = { slow = "build/cma_update/cma_update_ss.lib", typical = "build/cma_update/cma_update_tt.lib", fast = "build/cma_update/cma_update_ff.lib" }
+# The update partition's bench reads the lane's error unit, so its run on
+# the patched sources is the one that vouches for it here.
+report = "build/signoff/cma_update_eco/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

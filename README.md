@@ -8,63 +8,105 @@ taps into the main equalizer's tap bank. It is built in ASAP7 at 1.06 GHz as
 two levels: four lane partitions (`cma_lane`) and one update partition
 (`cma_update`) placed in the top (`cma_top`), with 12 SRAMs in all.
 
-![cma_top after routing](runs/cma_top_route.png)
+![cma_top with the ECO'd lanes: partitions in green, the top's own logic in red, fill in grey](runs/cma_top_eco_map.png)
 
-The design is **not signed off**. The current flow (restitched top chains,
-80 ps clock-path limit, new tree repairs) was run as one `make signoff` on a
-clean clone (run record `signoff-5`, built from commit `b7638da`). Both
-partitions give SIGNOFF PASS there, 28 checks each with the lock and the
-locked die-area goals, and pass every own check. The top was routed to 0
-markers, but its first timing ECO round stopped with 163 router markers
-after the router found no access point on a pin beside the new cells, so the
-top has no final layout, sign-off run or flat timing from this flow yet. The
-ECO now pads the cells that it places, routes in a fresh child session, and
-moves a blocked cell a site from its neighbours before routing again. On
-that build's routed database the round then routed to 0 markers with no
-miss left (setup +2.0 ps at SS, hold +7.5 ps at FF on its own extraction,
-run record `top-7`). On that trial's final database, sign-off's equivalence,
-RTL comparison, slack and clock checks pass (setup +21.8 ps, hold +14.6 ps),
-and its electrical check failed only on the fanout of the leaf that all 16
-lockup latches had been hung on, which the clock stage now gives a leaf of
-their own. A whole sign-off of the top on the current flow has not run yet. The late
-change (rounded error) was applied as a layout ECO to the closed lane: 729
-cells added, 581 removed, none moved, and `cma_lane_eco` gives SIGNOFF PASS
-(run record `eco-1`); the top with the ECO'd lane is not signed off. The figures of
-the top below are those of top-6, the last top signed off (SIGNOFF OPEN, with
-the scan rewiring at the partitions' pins as its only open items), which the
-restitched chains replace.
+The routed layouts are in `runs/` (`cma_lane_route.png`, `cma_update_route.png`,
+`cma_top_route.png`), with the floorplan maps of the closed top and of the top
+with the ECO'd lanes (`cma_top_map.png`, `cma_top_eco_map.png`).
+
+## Release 1.0
+
+Release 1.0 is not marked yet. It is to be the engine with the late change
+to the lane's error term, which is rounded to nearest and saturated at
+±16,383 instead of truncated (the specification's Error term), taken by ECO
+on the closed lane database.
+
+In run record `signoff-6`, one `make signoff` on a clean clone beside the
+working tree rebuilt every level to GDS, made the ECO, and judged five
+configurations. The frozen design gives SIGNOFF PASS at every level
+(`cma_lane`, `cma_update`, `cma_top`, lock compared), and every own check
+passes on it, flat timing at SS and FF in both modes among them. The ECO'd
+lane gives SIGNOFF PASS (`cma_lane_eco`). It moved no cell of the lane, added
+729 and removed 581, and the top's netlist, placement, clock tree and pins
+stay those of the closed top. Flat timing, the clock slew check, the scan
+shift, the four-state run and the tap latency check pass on the ECO'd design
+too.
+
+The ECO'd top (`cma_top_eco`) gives SIGNOFF FAIL, with 28 checks passed and
+one failed, `levels`. Its update partition was vouched for by the update
+partition's own run, which was made on the frozen sources, and the update's
+bench reads the lane's error unit, which the change patches:
+
+    fail cma_update: .../cma_update/report.json says PASS, but changed since: rtl/cma_lane_error.v
+
+`make signoff` now signs off the closed update partition in the patched tree
+as well (`signoff_cma_update_eco`), and `cma_top_eco` takes that run's
+report. That has not run through the ECO'd top yet.
+
+`signoff run --release` ran on `cma_lane`, `cma_update` and `cma_lane_eco`,
+which give SIGNOFF PASS with 29 checks, their figures compared with the
+record. It has not run on the tops. A release run cannot record, so each top
+needs a second run of about 75 minutes at 8 threads after its recorded one.
+Nothing is pending (`signoff/pending` is empty). The ECO'd configurations
+run in the tree under `build/eco/root`, which has no locked files beside it,
+so `lock` is not applicable there. They include the same locked limits files
+as the frozen runs, which compare them.
+
+What stays open:
+
+- The ECO'd top's sign-off with the update partition's run on the patched
+  sources, then the release runs of both tops.
+- The two top sign-off runs need about 31 GB each, so they run one after the
+  other. Side by side, the ECO'd top's run was killed by the kernel.
+- The top's setup margin at the flow's own extraction is thin (+1.6 ps,
+  against +21.4 ps at sign-off). Its sinks spread over 131 ps at SS, against
+  78 ps on the earlier spine plan, because the restitched scan chains and the
+  80 ps clock-path limit added repeaters to the register tree.
+- Two mutant survivors still rest on reading (`y_valid` reset to 1 and
+  `u_lane3.phase[0]` stuck at 1), and two are proved only in part (run
+  records `mutants-3` and `mutants-4`).
+- The ECO'd lane's coverage is 99.6% of lines and 99.5% of branches, over the
+  bar of 90%. The patched cases no longer reach the saturation of the MAC's
+  Q accumulator (`cma_lane_mac.v`, which the change does not touch), which
+  the frozen cases reach.
+- The top ECO's fallback for a pin without access point pads and moves the
+  named cell. In this run the cell did not move, for a reason not yet read,
+  and its second route passed after its nets were routed again.
+- Every figure through an SRAM is an estimate (typical view only).
 
 ## Targets and measured figures
 
-Figures come from the sign-off runs named in the last column (`signoff run
-signoff/NAME.toml`, recorded in `runs/signoff.csv`) unless another run is
-named. Every timing figure that involves an SRAM is an estimate, because the
-SRAMs have only a typical view, which the constraints derate by 10% each way.
+Figures come from the sign-off runs of run record `signoff-6`, one `make
+signoff` on a clean clone (commit `18a652e`, with the restarts listed in that
+record), recorded in `runs/signoff.csv`, unless another run is named. The
+ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
+top with it (`cma_top_eco`); the update partition is the same in both. Every
+timing figure that involves an SRAM is an estimate, because the SRAMs have
+only a typical view, which the constraints derate by 10% each way.
 
-| Target | Specification | `cma_lane` | `cma_update` | `cma_top` | Run |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS (28 checks) | PASS (28 checks) | top-6: OPEN (26 passed; equivalence and RTL comparison open on the scan rewiring); not yet run on the current flow | `signoff-5`, `top-6` |
-| Setup at SS, 943 ps | met | +23.5 ps | +53.0 ps | top-6: +22.6 ps | `signoff-5`, `top-6` |
-| Hold at FF | met | +6.9 ps | +8.3 ps | top-6: +14.3 ps (+13.0 ps at TT, +15.3 ps at SS) | `signoff-5`, `top-6` |
-| Flat timing, both levels | met at SS and FF | | | top-6 with the current script: func SS +22.3 / +15.3 ps, func FF +104.6 / +2.1 ps, shift SS +4,467.6 / +15.3 ps, shift FF +4,699.8 / +2.1 ps (setup / hold); not yet run on the current flow | `top-6`, `scripts/flat_timing.tcl` |
-| Clock latency, skew | port registers within 30 ps of the mean | 204 ps, 48.7 ps, ports 27.0 ps | 181 ps, 27.4 ps, ports 12.2 ps | top-6: 469 ps at SS through the spine, spread 78.2 ps, ports 18.5 ps (flow report); current tree at its clock stage: 565 ps, spread 155.5 ps, ports 10.2 ps (estimates) | `signoff-5`, `top-6` |
-| Clock-pin slew at TT | at most 60 ps | 31.1 ps | 20.0 ps | top-6: 29.1 ps | `signoff-5`, `top-6` |
-| Clock-path transition, every tree pin | at most 80 ps at SS, TT and FF, both modes | 46.8 ps at SS | 49.7 ps at SS | top-6: 153.4 ps at SS (20 pins over); current tree 68.1 ps at global route (estimates) | `signoff-5`, `trees-1`, `scripts/check_clock_slew.tcl` |
-| Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.82% | top-6: 1.58% VDD, 1.56% VSS | `signoff-5`, `top-6` |
-| Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | `signoff-1`, `top-6` |
-| Cells placed | about 120,000 in all | 30,924 | 10,941 | about 10,400 of its own, taps and fill aside (top-6 flow report) | `signoff-5` |
-| SRAMs | 12 | 2 (256x64) | 4 (64x28) | 12 in all | |
-| SLVT share | at most 32% | 8.8% | 7.7% | 11.6% | `checks-1`, `top-6`, `scripts/check_slvt.tcl` |
-| Outline | lane 1.5:1 at 52%, update square at 55%, top 2:1 | 125.55 x 83.70 um, 51.7% | 58.59 x 58.59 um, 55.5% | 537.84 x 268.92 um | `scripts/check_floorplan.tcl` |
-| Channels | at most 12 um | | | 10.0 um between lanes, 10.0 um above the update partition | `scripts/check_floorplan.tcl` |
-| Scan | 16 balanced chains a level, shifted through | 212 to 213 flops, pass | 106 flops, pass | top-6: 16 chains through every partition, 1,050 to 1,051 flops, shift passes; the restitched chains have not been shifted on a final layout yet | `signoff-5`, `top-6`, `scripts/scan_shift.sh` |
-| Four-state reset | no unknown control output through an acquisition | | | pass, 206,200 clk cycles | `four-state-1` |
-| Tap latency | 5 cycles, bank read to lane operand | | | pass, 298,800 words | `tap-latency-1` |
-| Pass cycles | at most 30,720 / M + 520 = 15,880 | | | 14,996 | bench `workload` |
-| Load cycles | 1,024 | | | 1,024 | bench `workload` |
-| Power, workload | | 19.9 mW | 17.3 mW | top-6: 100.2 mW, partitions included | `signoff-5`, `top-6` |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | `coverage-1` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28, 14 (16 with the bench of mutants-3) | 28, 18 | 28, 16 | `signoff-5`, `mutants-3` |
+| Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 | FAIL, 28 passed, failed only levels (the update partition vouched for by its run on the frozen sources) |
+| Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +21.4 ps | +21.4 ps |
+| Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +15.1 ps (+18.6 at TT, +18.1 at SS) | +15.1 ps (+18.6 at TT, +18.1 at SS) |
+| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.9 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.9 ps | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.5 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.5 ps |
+| Clock latency, skew, port registers | ports within 30 ps of the mean | 204 ps, 48.7 ps, 27.0 ps | 204 ps, 49.1 ps, 26.9 ps | 181 ps, 27.4 ps, 12.2 ps | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) |
+| Clock-pin slew at TT | at most 60 ps | 31.1 ps | 31.1 ps | 20.0 ps | 28.6 ps | 28.6 ps |
+| Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 46.8 ps at SS | 46.2 ps at SS | 49.7 ps at SS | 68.3 ps at SS | 68.3 ps at SS |
+| Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.57% | 0.82% | 1.59% VDD, 1.57% VSS | 1.59% VDD, 1.57% VSS |
+| Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Cells placed | about 120,000 in all | 30,924 | 31,072 | 10,941 | 12,708 of its own; logic cells of all levels 120,019 | 12,708 of its own; logic cells of all levels 120,607 |
+| Cells moved by the ECO | at most 3% of the lane's 30,844 cells (925) | | 0; 729 added, 581 removed, 0 resized, 1,806 nets rerouted | | | the top's netlist, placement, tree and pins unchanged (`frozen`) |
+| SRAMs | 12 | 2 (256x64) | 2 | 4 (64x28) | 12 in all | 12 |
+| SLVT share (`scripts/check_slvt.tcl`) | at most 32% | 8.7% | 8.8% | 7.7% | 12.2% | the top's own database |
+| Outline (`scripts/check_floorplan.tcl`) | lane 1.5:1 at 52%, update square at 55%, top 2:1 | 125.55 x 83.70 um, 51.7% | the same, pins unchanged (`frozen`) | 58.59 x 58.59 um, 55.5% | 537.84 x 268.92 um, channels 10.0 um | the top's own database |
+| Scan shift (`scripts/scan_shift.sh`) | 16 balanced chains a level, shifted through | 212 to 213 flops, pass | pass | 106 flops, pass | 16 chains of 1,050 to 1,051 stages through every partition, pass | pass |
+| Four-state reset (`scripts/four_state.sh`) | no unknown control output through an acquisition | | | | pass, 206,200 clk cycles | pass, 206,200 clk cycles |
+| Tap latency (`scripts/tap_latency.sh`) | 5 cycles, bank read to lane operand | | | | pass, 298,800 words | pass, 298,800 words |
+| Pass cycles, load cycles | at most 30,720 / M + 520 = 15,880, and 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 |
+| Power, workload | | 19.9 mW | 19.9 mW | 17.3 mW | 100.6 mW, partitions included | 100.6 mW, partitions included |
+| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.5% | 100%, 100% | 100%, 100% | 99.9%, 99.9% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 16 | 28, 16 | 28, 18 | 28, 16 | 28, 16 |
 
 ## RTL freeze
 
@@ -142,5 +184,6 @@ the project's clock slew check reads every tree pin on the final layout.
 | `flow/` | the Tcl flow, with setup, floorplan, constraints and the top's clock spine |
 | `scripts/` | the project's own checks, the bump feed points and the picture generator |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
+| `eco/` | the late change as patches to the frozen RTL and tests, and the scripts that apply them and run the bench on the copy |
 | `doc/` | the specification, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs, run records, the sign-off figures and layout pictures |
