@@ -168,8 +168,11 @@ The ECO'd top's sign-off run, alone at 8 threads after the closed top's,
 failed only on ``levels``, since the update partition's run that vouches for
 it was made on the frozen sources, and the update's bench reads the lane's
 error unit.  ``make signoff`` now signs off the update partition in the
-patched tree too, and the ECO'd top takes that report; that was not run
-through the ECO'd top in this session::
+patched tree too, and the ECO'd top takes that report.  Run by hand on this
+build, the update partition's run in the patched tree gives ``SIGNOFF PASS
+cma_update: 28 passed``, and ``--only levels`` of the ECO'd top then gives
+``PASS levels 2 of 2 items passed`` (SIGNOFF PARTIAL).  A whole run of the
+ECO'd top with it has not been made::
 
     SIGNOFF FAIL cma_top_eco (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
         fail cma_update: .../cma_update/report.json says PASS, but changed since: rtl/cma_lane_error.v

@@ -41,7 +41,9 @@ bench reads the lane's error unit, which the change patches:
 
 `make signoff` now signs off the closed update partition in the patched tree
 as well (`signoff_cma_update_eco`), and `cma_top_eco` takes that run's
-report. That has not run through the ECO'd top yet.
+report. Run by hand on this build, that run gives SIGNOFF PASS (28 checks),
+and `levels` of `cma_top_eco` then passes on its own (`--only levels`,
+SIGNOFF PARTIAL), but the ECO'd top has not had a whole run with it.
 
 `signoff run --release` ran on `cma_lane`, `cma_update` and `cma_lane_eco`,
 which give SIGNOFF PASS with 29 checks, their figures compared with the
