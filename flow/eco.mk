@@ -90,7 +90,7 @@ $(so)/signoff_cma_update_eco.status: $(call partition_build,cma_update) $(eco_ro
 $(so)/signoff_cma_top_eco.status: $(BUILD)/cma_top_eco/6_final.gds $(eco_root)/.tree signoff/cma_top.bumps.toml \
     $(so)/signoff_cma_lane_eco.status $(so)/signoff_cma_update_eco.status $(so)/signoff_cma_top.status FORCE
 	@SIGNOFF_THREADS=$(SIGNOFF_THREADS_TOP) $(call so_step,signoff_cma_top_eco)
-$(eco_so_flat): $(eco_so_runs) $(so)/signoff_cma_update.status FORCE
+$(eco_so_flat): $(eco_so_runs) FORCE
 	@$(call so_step,$(basename $(notdir $@)))
 $(foreach l,cma_lane_eco cma_top_eco,$(eval $(filter $(so)/clock_slew_$(l)_%,$(eco_so_slew)): $(so)/signoff_$(l).status FORCE ; @$$(call so_step,$$(basename $$(notdir $$@)))))
 $(eco_so_layout): $(eco_lane) FORCE

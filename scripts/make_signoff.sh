@@ -61,14 +61,16 @@ name="$1"
 rm -f "$out/$name.status"
 
 # The ECO'd design's runs, partition views and databases, each under the
-# name of its level, for the scripts that read one folder of levels
+# name of its level, for the scripts that read one folder of levels. The
+# update partition's layout is the frozen one; its run in the patched tree
+# stands for it.
 eco_root=build/eco/root
 eco_runs=build/eco/runs
 eco_views=build/eco/views
 if [[ "$name" == *_eco* ]]; then
     mkdir -p "$eco_runs" "$eco_views"
     ln -sfn ../../signoff/cma_lane_eco "$eco_runs/cma_lane"
-    ln -sfn ../../signoff/cma_update "$eco_runs/cma_update"
+    ln -sfn ../../signoff/cma_update_eco "$eco_runs/cma_update"
     ln -sfn ../../signoff/cma_top_eco "$eco_runs/cma_top"
     ln -sfn ../../cma_lane_eco "$eco_views/cma_lane"
     ln -sfn ../../cma_update "$eco_views/cma_update"
