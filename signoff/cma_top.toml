@@ -23,12 +23,16 @@ name = "cma_lane"
 lef = "build/cma_lane/cma_lane.lef"
 gds = "build/cma_lane/6_final.gds"
 lib = { slow = "build/cma_lane/cma_lane_ss.lib", typical = "build/cma_lane/cma_lane_tt.lib", fast = "build/cma_lane/cma_lane_ff.lib" }
+report = "build/signoff/cma_lane/report.json"
 
 [[macro]]
 name = "cma_update"
 lef = "build/cma_update/cma_update.lef"
 gds = "build/cma_update/6_final.gds"
 lib = { slow = "build/cma_update/cma_update_ss.lib", typical = "build/cma_update/cma_update_tt.lib", fast = "build/cma_update/cma_update_ff.lib" }
+# Named, since the update partition's run on the patched sources lies
+# beside this one under build/signoff and is the newer.
+report = "build/signoff/cma_update/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
