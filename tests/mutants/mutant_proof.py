@@ -339,21 +339,24 @@ def build_miter(gold, gate, spec):
     # A RAM is cut out of both netlists. Where both sides must use it alike, its read data
     # is one free input that both sides share. A relaxed RAM may be read differently by the
     # two sides, so each side gets its own read data, tied only where the array says so.
+    # A prefix RAM may be written differently, and is read alike only below its limit.
     relaxed = set(spec.get("relaxed_ram_types", []))
+    prefixed = set(spec.get("prefix_rams", []))
     rams = []
     for name, cell in list(cells.items()):
         if cell["type"] in RAM_TYPES:
             del cells[name]
             twin = gate_cells.pop("gate." + name)
             index = len(rams)
-            loose = cell["type"] in relaxed
-            if not loose:
+            model = "prefix" if name in prefixed else "relaxed" if cell["type"] in relaxed else "exact"
+            prefixed.discard(name)
+            if model != "relaxed":
                 for g, m in zip(cell["connections"]["rd_out"], twin["connections"]["rd_out"]):
                     mapping[m] = g
             else:
                 ports[f"ram_{index}_rd_gate"] = {"direction": "input",
                                                  "bits": twin["connections"]["rd_out"]}
-            rams.append((name, cell, twin, loose))
+            rams.append((name, cell, twin, model))
             ports[f"ram_{index}_rd"] = {"direction": "input", "bits": cell["connections"]["rd_out"]}
 
     def remap(bits):
@@ -364,6 +367,11 @@ def build_miter(gold, gate, spec):
             cell["connections"][port] = remap(cell["connections"][port])
         cells[name] = cell
 
+    if prefixed:
+        raise SystemExit(f"prefix RAMs not found: {sorted(prefixed)}")
+
+    # Outputs listed as unchecked are compared by the proof's own properties instead
+    unchecked = set(spec.get("unchecked_outputs", []))
     for name, port in gold["ports"].items():
         if port["direction"] == "input":
             ports[name] = {"direction": "input", "bits": port["bits"]}
@@ -372,10 +380,15 @@ def build_miter(gold, gate, spec):
             gate_bits = remap([gate_bit(b) for b in gate["ports"][name]["bits"]])
             ports["gold__" + name] = {"direction": "output", "bits": gold_bits}
             ports["gate__" + name] = {"direction": "output", "bits": gate_bits}
+            if name in unchecked:
+                unchecked.discard(name)
+                continue
             asserts.append((f"output {name}", f"gold__{name} == gate__{name}"))
+    if unchecked:
+        raise SystemExit(f"unchecked outputs not found: {sorted(unchecked)}")
 
     ram_lines = []
-    for index, (name, cell, twin, loose) in enumerate(rams):
+    for index, (name, cell, twin, model) in enumerate(rams):
         for pin in ("ce_in", "we_in", "addr_in", "wd_in"):
             ports[f"gold__ram_{index}_{pin}"] = {"direction": "output",
                                                  "bits": cell["connections"][pin]}
@@ -383,16 +396,45 @@ def build_miter(gold, gate, spec):
                                                  "bits": remap(twin["connections"][pin])}
         g = f"gold__ram_{index}_"
         m = f"gate__ram_{index}_"
-        if not loose:
+        if model == "exact":
             asserts.append((f"{name} enable", f"{g}ce_in == {m}ce_in"))
             asserts.append((f"{name} write", f"!{g}ce_in || {g}we_in == {m}we_in"))
             asserts.append((f"{name} address", f"!{g}ce_in || {g}addr_in == {m}addr_in"))
             asserts.append((f"{name} write data", f"!({g}ce_in && {g}we_in) || {g}wd_in == {m}wd_in"))
             continue
+        width = len(cell["connections"]["addr_in"])
+        if model == "prefix":
+            # Every word below the limit holds the same data on both sides. A write that
+            # differs lowers the limit to its address, and a write that agrees at the limit
+            # raises it by one. Reads must agree and stay below the limit, so both sides
+            # can share one free read data.
+            limit = re.sub(r"[^A-Za-z0-9_]", "_", name) + "_limit"
+            full = 1 << width
+            asserts.append((f"{name} reads", f"({g}ce_in && !{g}we_in) == ({m}ce_in && !{m}we_in) && "
+                            f"(!({g}ce_in && !{g}we_in) || {g}addr_in == {m}addr_in)"))
+            asserts.append((f"{name} reads below the limit", f"!({g}ce_in && !{g}we_in) || {{1'b0, {g}addr_in}} < {limit}"))
+            r = f"ram_{index}"
+            ram_lines += [
+                f"    // {name}: words below {limit} agree on both sides",
+                f"    wire {r}_gold_write = {g}ce_in && {g}we_in;",
+                f"    wire {r}_gate_write = {m}ce_in && {m}we_in;",
+                f"    wire {r}_same = {r}_gold_write == {r}_gate_write && (!{r}_gold_write || {g}addr_in == {m}addr_in && {g}wd_in == {m}wd_in);",
+                f"    wire [{width}:0] {r}_gold_low = {r}_gold_write ? {{1'b0, {g}addr_in}} : {width + 1}'d{full};",
+                f"    wire [{width}:0] {r}_gate_low = {r}_gate_write ? {{1'b0, {m}addr_in}} : {width + 1}'d{full};",
+                f"    wire [{width}:0] {r}_low = ({r}_gold_low < {r}_gate_low) ? {r}_gold_low : {r}_gate_low;",
+                f"    reg  [{width}:0] {limit} = {width + 1}'d{full};",
+                f"    always @(posedge clk) begin",
+                f"        if (!{r}_same) begin",
+                f"            if ({r}_low < {limit}) {limit} <= {r}_low;",
+                f"        end else if ({r}_gold_write && {{1'b0, {g}addr_in}} == {limit}) begin",
+                f"            {limit} <= {limit} + {width + 1}'d1;",
+                f"        end",
+                f"    end",
+            ]
+            continue
         asserts.append((f"{name} writes", f"({g}ce_in && {g}we_in) == ({m}ce_in && {m}we_in)"))
         asserts.append((f"{name} write address and data",
                         f"!({g}ce_in && {g}we_in) || ({g}addr_in == {m}addr_in && {g}wd_in == {m}wd_in)"))
-        width = len(cell["connections"]["addr_in"])
         data = len(cell["connections"]["rd_out"])
         r = f"ram_{index}"
         ram_lines += [
@@ -662,16 +704,21 @@ def main():
         table = tomllib.load(handle)
     proofs = table["proof"]
     bases = table.get("base", {})
-    # A proof may take the level, registers and properties of an earlier one and add to them
+    # A proof may take the level, registers and properties of an earlier one and add to them.
+    # Its own bases, one or a list, replace the properties that it would take.
     by_name = {}
     for proof in proofs:
         if "properties_from" in proof:
             source = by_name[proof["properties_from"]]
-            for key in ("level", "module", "separate", "properties", "relaxed_ram_types"):
+            keys = ["level", "module", "separate", "relaxed_ram_types", "prefix_rams", "unchecked_outputs"]
+            if "base" not in proof:
+                keys.append("properties")
+            for key in keys:
                 if key in source and key not in proof:
                     proof[key] = source[key]
-        elif "base" in proof:
-            proof["properties"] = bases[proof["base"]]["text"] + proof.get("properties", "")
+        if "base" in proof:
+            names = proof["base"] if isinstance(proof["base"], list) else [proof["base"]]
+            proof["properties"] = "".join(bases[name]["text"] for name in names) + proof.get("properties", "")
         proof["properties"] = proof.get("properties", "") + proof.pop("extra_properties", "")
         proof["separate"] = list(proof.get("separate", [])) + proof.pop("extra_separate", [])
         by_name[proof["name"]] = proof
