@@ -86,4 +86,6 @@ signoff-6 cma_top    final     +1.6   0        +16.0 --       0     --         s
 signoff-6 cma_top    sign-off  +21.4  0        +15.1 --       0     1,815      signoff-6
 signoff-6 cma_lane   eco       +23.6  0        +6.5  --       0     4,143      signoff-6
 signoff-6 cma_top    eco s-o   +21.4  0        +15.1 --       0     1,815      signoff-6
+release-1 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      release-1
+release-1 cma_top    eco s-o   +21.4  0        +15.1 --       0     1,815      release-1
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

@@ -87,7 +87,8 @@ and which the ECO round repairs on extracted parasitics::
 The ECO round's detailed route stopped once on ``[ERROR DRT-1231] Pin
 u_capture.square_q\[7\]_reg/D does not have access point``, in the router's
 second optimization pass.  The padded legalization moved nothing (``Total
-cells: 0``), which we have not explained yet.  The flop's nets lost their
+cells: 0``), because the flop was clear of its neighbours already (run
+record release-1).  The flop's nets lost their
 wires, and the second child session routed to 0 markers::
 
     misses before    hold at SS -20.6 ps, hold at FF -21.9 ps, 35 slew

@@ -16,71 +16,73 @@ with the ECO'd lanes (`cma_top_map.png`, `cma_top_eco_map.png`).
 
 ## Release 1.0
 
-Release 1.0 is not marked yet. It is to be the engine with the late change
-to the lane's error term, which is rounded to nearest and saturated at
-±16,383 instead of truncated (the specification's Error term), taken by ECO
-on the closed lane database.
+Release 1.0 is the engine with the late change to the lane's error term,
+which is rounded to nearest and saturated at ±16,383 instead of truncated
+(the specification's Error term), taken by ECO on the closed lane database.
+The ECO moved none of the lane's 30,844 instances (the limit is 925), added
+729 and removed 581, and left the top's netlist, placement, clock tree and
+pins as they were. The picture above shows the ECO'd top.
 
-In run record `signoff-6`, one `make signoff` on a clean clone beside the
-working tree rebuilt every level to GDS, made the ECO, and judged five
-configurations. The frozen design gives SIGNOFF PASS at every level
-(`cma_lane`, `cma_update`, `cma_top`, lock compared), and every own check
-passes on it, flat timing at SS and FF in both modes among them. The ECO'd
-lane gives SIGNOFF PASS (`cma_lane_eco`). It moved no cell of the lane, added
-729 and removed 581, and the top's netlist, placement, clock tree and pins
-stay those of the closed top. Flat timing, the clock slew check, the scan
-shift, the four-state run and the tap latency check pass on the ECO'd design
-too.
+It was signed off in run records `signoff-6` and `release-1`. One `make
+signoff` on a clean clone beside the working tree (signoff-6, commit
+`18a652e` with the restarts listed there) rebuilt every level to GDS, made
+the ECO, and judged five configurations. Its one failure, the ECO'd top's
+`levels`, was fixed, and in the same clone and build the steps that read the
+fix ran again at `8310828` (release-1). `scripts/make_signoff.sh` then counts
+64 steps passed and none failed. Every configuration gives SIGNOFF PASS, and
+`signoff run --release` ran at every level of both designs, with the
+figures compared with the record:
 
-The ECO'd top (`cma_top_eco`) gives SIGNOFF FAIL, with 28 checks passed and
-one failed, `levels`. Its update partition was vouched for by the update
-partition's own run, which was made on the frozen sources, and the update's
-bench reads the lane's error unit, which the change patches:
+| Configuration | Sign-off run | `signoff run --release` |
+|---|---|---|
+| `cma_lane` | PASS, 28 checks (signoff-6) | PASS, 29 checks (signoff-6) |
+| `cma_update` | PASS, 28 (signoff-6); on the patched sources PASS, 28 (release-1) | PASS, 29 (signoff-6) |
+| `cma_top` | PASS, 29 (signoff-6) | PASS, 30 checks (release-1) |
+| `cma_lane_eco` | PASS, 28 (signoff-6) | PASS, 29 (signoff-6) |
+| `cma_top_eco` | PASS, 29 (release-1) | PASS, 30 checks (release-1) |
 
-    fail cma_update: .../cma_update/report.json says PASS, but changed since: rtl/cma_lane_error.v
-
-`make signoff` now signs off the closed update partition in the patched tree
-as well (`signoff_cma_update_eco`), and `cma_top_eco` takes that run's
-report. Run by hand on this build, that run gives SIGNOFF PASS (28 checks),
-and `levels` of `cma_top_eco` then passes on its own (`--only levels`,
-SIGNOFF PARTIAL), but the ECO'd top has not had a whole run with it.
-
-`signoff run --release` ran on `cma_lane`, `cma_update` and `cma_lane_eco`,
-which give SIGNOFF PASS with 29 checks, their figures compared with the
-record. It has not run on the tops. A release run cannot record, so each top
-needs a second run of about 75 minutes at 8 threads after its recorded one.
-Nothing is pending (`signoff/pending` is empty). The ECO'd configurations
-run in the tree under `build/eco/root`, which has no locked files beside it,
-so `lock` is not applicable there. They include the same locked limits files
-as the frozen runs, which compare them.
+The lock was compared in the frozen runs. The ECO'd configurations run in
+the tree under `build/eco/root`, where the patched sources stand in for the
+frozen ones and no locked files lie beside it, so `lock` is not applicable
+there. They include the same locked limits files. Nothing is pending
+(`signoff/pending` is empty). Flat timing across both levels passes on both
+designs at SS and FF in both modes, as do the scan shift through every
+chain, the four-state reset run, the tap latency check and the clock slew
+check (the table below).
 
 What stays open:
 
-- The ECO'd top's sign-off with the update partition's run on the patched
-  sources, then the release runs of both tops.
-- The two top sign-off runs need about 31 GB each, so they run one after the
-  other. Side by side, the ECO'd top's run was killed by the kernel.
 - The top's setup margin at the flow's own extraction is thin (+1.6 ps,
   against +21.4 ps at sign-off). Its sinks spread over 131 ps at SS, against
   78 ps on the earlier spine plan, because the restitched scan chains and the
   80 ps clock-path limit added repeaters to the register tree.
-- Two mutant survivors still rest on reading (`y_valid` reset to 1 and
-  `u_lane3.phase[0]` stuck at 1), and two are proved only in part (run
-  records `mutants-3` and `mutants-4`).
+- Every figure through an SRAM is an estimate, because the SRAMs have only a
+  typical view.
 - The ECO'd lane's coverage is 99.6% of lines and 99.5% of branches, over the
   bar of 90%. The patched cases no longer reach the saturation of the MAC's
   Q accumulator (`cma_lane_mac.v`, which the change does not touch), which
   the frozen cases reach.
-- The top ECO's fallback for a pin without access point pads and moves the
-  named cell. In this run the cell did not move, for a reason not yet read,
-  and its second route passed after its nets were routed again.
-- Every figure through an SRAM is an estimate (typical view only).
+- Every mutant that survives the sign-off draws is proved equivalent at the
+  top's ports (run records `mutants-4` and `mutants-5`). `y_valid` reset to 1
+  is not equivalent at the lane's pins, where it sends three statistics words
+  after a reset of 256 cycles that starts just before a filter phase's last
+  error. The bench has no check that would catch it (a lane that sends no
+  word between a reset and its first phase); it is described in mutants-5
+  and not written. `sum_i[16]` and `late_load` are proved only in part.
+- The top ECO's fallback for a pin without access point pads the named cell,
+  which cannot help where the cell is already clear of its neighbours (run
+  record `release-1`). Its reroute of the cell's nets is what cured the case
+  that met it.
+- A top's sign-off run peaks at about 31 GB, so the two tops run one after
+  the other.
 
 ## Targets and measured figures
 
 Figures come from the sign-off runs of run record `signoff-6`, one `make
 signoff` on a clean clone (commit `18a652e`, with the restarts listed in that
-record), recorded in `runs/signoff.csv`, unless another run is named. The
+record), and for `cma_top_eco` from run record `release-1` (commit
+`8310828`, the same clone and build), recorded in `runs/signoff.csv`, unless
+another run is named. The
 ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
 top with it (`cma_top_eco`); the update partition is the same in both. Every
 timing figure that involves an SRAM is an estimate, because the SRAMs have
@@ -88,7 +90,7 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 | FAIL, 28 passed, failed only levels (the update partition vouched for by its run on the frozen sources) |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30) | PASS, 29, release-1 (`--release`: PASS, 30) |
 | Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +21.4 ps | +21.4 ps |
 | Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +15.1 ps (+18.6 at TT, +18.1 at SS) | +15.1 ps (+18.6 at TT, +18.1 at SS) |
 | Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.9 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.9 ps | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.5 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.5 ps |
