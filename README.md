@@ -62,13 +62,17 @@ What stays open:
   bar of 90%. The patched cases no longer reach the saturation of the MAC's
   Q accumulator (`cma_lane_mac.v`, which the change does not touch), which
   the frozen cases reach.
-- Every mutant that survives the sign-off draws is proved equivalent at the
-  top's ports (run records `mutants-4` and `mutants-5`). `y_valid` reset to 1
-  is not equivalent at the lane's pins, where it sends three statistics words
-  after a reset of 256 cycles that starts just before a filter phase's last
-  error. The bench has no check that would catch it (a lane that sends no
-  word between a reset and its first phase); it is described in mutants-5
-  and not written. `sum_i[16]` and `late_load` are proved only in part.
+- The survivors of the sign-off mutant draws are proved equivalent (run
+  records `mutants-3` to `mutants-5`), but two only in part. `sum_i[16]`
+  stuck at 1 is proved equivalent when each Q word follows its I word, and
+  differs with a gap. `late_load` is proved in the error unit only when
+  symbols come 8 cycles apart. `y_valid` reset to 1 is proved equivalent at
+  the top's ports, but not at the lane's pins, where it sends three
+  statistics words after a reset of 256 cycles that starts just before a
+  filter phase's last error. The bench has no check that would catch it (a
+  lane sends no word between a reset and its first phase). The check is
+  described in mutants-5 but not written, since it would change the bench
+  that every sign-off run judges.
 - The top ECO's fallback for a pin without access point pads the named cell,
   which cannot help where the cell is already clear of its neighbours (run
   record `release-1`). Its reroute of the cell's nets is what cured the case
