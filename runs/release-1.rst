@@ -32,8 +32,11 @@ The step count of ``scripts/make_signoff.sh`` then read::
 
     64 passed, 0 failed
 
-The other 50 steps are those of signoff-6, and their inputs did not change.
-A whole ``make signoff`` from an empty build was not run again.
+The other 50 steps are those of signoff-6.  Their inputs did not change,
+except that the frozen top's configuration now names its partitions' reports
+(below).  Its recorded run is that of signoff-6, and its release run here
+read the new file.  A whole ``make signoff`` from an empty build was not run
+again.
 
 The ECO'd top
 -------------
