@@ -167,12 +167,27 @@ words on ``grd_``: the error energy, then ``Px`` and ``Py``, all unsigned.
 It sends them only after the last error (or output) word of the phase is in
 the error buffer.
 
+A symbol is finished only with its fifteenth tap word, so the lane's error
+unit receives a symbol at most every 30 cycles at M = 2 and every 15 at M = 4.
+Below M = 8 two symbols therefore always reach the error unit at least 8
+cycles apart.  At M = 8 the second symbol of a pair follows the first after 4
+cycles, the shortest spacing that the error unit takes.
+
 A gradient phase starts on ``seq_start``.  The lane sends 120 words, for
 ``k = 0..14`` and per ``k`` Gxx I, Gxx Q, Gxy I, Gxy Q, Gyx I, Gyx Q, Gyy I,
 Gyy Q, each sign-extended from 28 bits.  A correlation phase sends 30 words,
-``C(l)`` I then Q for ``l = -7..7``.  Words may have gaps between them.  All
-four lanes receive the same pin inputs in the same cycle, so they send their
-words in the same cycles.
+``C(l)`` I then Q for ``l = -7..7``.  Words may have gaps between them, but
+never between the I and Q words of one sum: the Q word always comes in the
+cycle after its I word, so words 2i and 2i + 1 of a gradient or correlation
+phase arrive in consecutive cycles.  All four lanes receive the same pin
+inputs in the same cycle, so they send their words in the same cycles.
+
+After a reset the lane sends nothing on ``grd_`` until a phase has started:
+``grd_valid`` stays low from the first cycle with ``rst`` low until the
+first ``seq_start``.  More generally, a lane sends words only while the update
+partition runs the phase that takes them (filter, correlation filter,
+gradient or correlation), since the update partition ignores a word in any
+other cycle.
 
 Update partition ``cma_update``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -761,6 +761,17 @@ module cma_lane (
         .e_out     (e_word)
     );
 
+    // Below eight MACs a symbol needs all fifteen tap words, so symbols reach
+    // the error unit at least 8 cycles apart. The proof of the unit's late
+    // load rests on that spacing.
+    generate
+        if (MACS != 8) begin : symbol_spacing
+            error_symbols_eight_cycles_apart : assert property (@(posedge clk) disable iff (rst_q || $realtime < 16ns)
+                !y_valid || !($past(y_valid, 1) || $past(y_valid, 2) || $past(y_valid, 3) || $past(y_valid, 4) ||
+                              $past(y_valid, 5) || $past(y_valid, 6) || $past(y_valid, 7)));
+        end
+    endgenerate
+
     // Statistics
     wire [31:0] energy;
     wire [31:0] power_x;

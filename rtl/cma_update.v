@@ -625,6 +625,17 @@ module cma_update (
     lanes_in_lockstep: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
         grd_valid_q == 4'b0000 || grd_valid_q == 4'b1111);
 
+    // A lane sends only into a phase that takes its words, so nothing comes
+    // between a reset and the first start
+    lane_words_in_phase: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
+        grd_valid_q == 4'b0000 || in_statistics || in_gradient || in_correlation);
+
+    // Words 2i and 2i + 1 of a gradient or correlation phase are the I and Q
+    // words of one sum, and the lag sums' hold path relies on the Q word
+    // coming in the next cycle
+    lane_q_word_follows_i_word: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
+        (in_gradient || in_correlation) && word_valid && !word_count[0] |=> grd_valid_q[0]);
+
     no_start_while_busy: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
         !(seq_start_q && busy));
 

@@ -1387,6 +1387,8 @@ module cma_tb;
 
     localparam int SWEEP_AIM_CYCLES = 80;
     localparam int SWEEP_SPILL_CYCLES = 16;
+    localparam int LAST_SYMBOL_AIM_CYCLES = 72;
+    localparam int PARTITION_RESET_CYCLES = 256;
 
     task automatic test_reset_pass();
         longint resume;
@@ -1430,6 +1432,25 @@ module cma_tb;
         // reset failed to stop spills into it.
         repeat (SWEEP_SPILL_CYCLES) @(posedge clk);
         run_case("passlimit_a");
+
+        // The last reset starts at the partitions in the 11 cycles between
+        // lane 0's last symbol of a filter phase and that symbol's error word,
+        // and lasts 256 cycles there. A lane whose symbol and error counts ran
+        // on through the reset would find both on the last symbol afterwards
+        // and send its statistics words with no phase running. The
+        // partitions' reset starts two clk edges after rst_n falls and ends
+        // six edges after it rises, when both move just after an axi_clk
+        // edge. At two MACs the aim puts the start in the middle of the
+        // window.
+        begin_load_only("passlimit_a");
+        wait_beats(BEATS);
+        resume = last_beat_cycle + filter_phase_cycles() + LAST_SYMBOL_AIM_CYCLES;
+        while (cycle < resume) begin
+            @(posedge clk);
+        end
+        assert_reset(1'b1);
+        release_reset(PARTITION_RESET_CYCLES - 4);
+        first_access_after_reset(0);
     endtask
 
     // Each transaction is caught at a different point when reset hits:
