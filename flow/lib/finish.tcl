@@ -48,6 +48,12 @@ foreach corner {ss ff} {
     read_spef -corner $corner $build/6_final.spef
 }
 
+# The I/O delays are referenced to the register nearest the mean clock
+# arrival, chosen when the constraints are read. Read before any parasitics,
+# that choice fell 18 ps off the mean on the top, so they are read again.
+read_constraints flow/$design/func.sdc
+set_propagated_clock [all_clocks]
+
 report_stage 6_final
 report_clock_tree 6_final
 report_typical_slew 6_final 6_final.odb extraction
