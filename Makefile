@@ -208,7 +208,8 @@ route_stage = $(common) flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/func.s
 # database, on extracted parasitics, ahead of the fill. The second round
 # repairs what the first one's routing left, or passes its input through.
 ECO_LEVELS := cma_top
-eco_inputs = $(call route_stage,$(1)) $(wildcard flow/$(1)/eco.tcl) flow/lib/layout.tcl flow/lib/names.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl
+eco_inputs = $(call route_stage,$(1)) $(wildcard flow/$(1)/eco.tcl) flow/lib/layout.tcl flow/lib/names.tcl flow/lib/eco.tcl flow/lib/eco_timing.tcl \
+    flow/lib/eco_route.tcl flow/lib/extract.tcl
 routed = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_2_route.odb)
 define partition_finish
 $(call stage,$(1),5_2_route.odb,$(BUILD)/$(1)/5_1_grt.odb $(call route_stage,$(1)) flow/lib/detail_route.tcl,$(OPENROAD) flow/lib/detail_route.tcl)

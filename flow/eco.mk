@@ -23,7 +23,7 @@ $(eval $(call stage,cma_lane_eco,1_synth.v,$(rtl_cma_lane_eco) $(eco_src)/rtl/cm
 # the ECO on the closed database
 $(BUILD)/cma_lane/6_final.spef: $(BUILD)/cma_lane/6_final.odb ;
 eco_layout_inputs := $(BUILD)/cma_lane/6_final.odb $(BUILD)/cma_lane/6_final.spef $(BUILD)/cma_lane/1_synth.v \
-    $(BUILD)/cma_lane_eco/1_synth.v $(common) flow/lib/report.tcl flow/lib/layout.tcl flow/lib/names.tcl flow/lib/extract.tcl \
+    $(BUILD)/cma_lane_eco/1_synth.v $(common) flow/lib/report.tcl flow/lib/layout.tcl flow/lib/names.tcl flow/lib/eco_timing.tcl flow/lib/extract.tcl \
     flow/lib/eco_rounding_cones.tcl flow/cma_lane/eco_rounding.tcl flow/cma_lane/eco_netlist.tcl flow/cma_lane/setup.tcl flow/cma_lane/func.sdc
 $(eval $(call stage,cma_lane_eco,6_final.odb,$(eco_layout_inputs),env DESIGN=cma_lane $(OPENROAD) flow/cma_lane/eco_rounding.tcl))
 $(foreach file,6_final.def 6_final.v 6_final.spef,$(eval $(BUILD)/cma_lane_eco/$(file): $(BUILD)/cma_lane_eco/6_final.odb ;))

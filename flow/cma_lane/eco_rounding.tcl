@@ -4,6 +4,7 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/lib/layout.tcl
 source flow/lib/names.tcl
+source flow/lib/eco_timing.tcl
 source flow/lib/eco_rounding_cones.tcl
 
 set frozen [file dirname $build]/$design
@@ -323,39 +324,6 @@ set rerouted [route_changes eco_rounding_edit $touched]
 check_supplies
 write_db $build/eco_rounding_edit.odb
 
-# Extract a written database in a child session and read its SPEF into
-# both corners, over the placement estimate of any net that it lacks
-proc extract_corners {odb spef} {
-    set ::env(EXTRACT_ODB) $odb
-    set ::env(EXTRACT_SPEF) $spef
-    exec openroad -threads [sta::thread_count] -no_init -no_splash -exit flow/lib/extract.tcl \
-        > [file rootname $spef]_extract.log 2>@1
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
-
-# What a timing round repairs: setup or hold below zero at SS or FF, or
-# any slew or capacitance over its limit
-proc misses {} {
-    set found {}
-    if {[slack_ps ss max] < 0} {
-        lappend found "setup [format %.1f [slack_ps ss max]] ps"
-    }
-    foreach corner {ss ff} {
-        if {[slack_ps $corner min] < 0} {
-            lappend found "hold at [string toupper $corner] [format %.1f [slack_ps $corner min]] ps"
-        }
-    }
-    foreach {what count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
-        if {$count > 0} {
-            lappend found "$count $what"
-        }
-    }
-    return $found
-}
-
 # timing rounds
 # A round repairs on the extraction of the routed edit, with the lane's
 # hold margin of 10 ps, legalizes only the cells that it adds or resizes
@@ -414,13 +382,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_final.spef
-}
+extract_final $build/6_final.spef
 report_stage 6_final
 set found [misses]
 

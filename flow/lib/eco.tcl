@@ -3,18 +3,15 @@
 # The estimates that the earlier stages repair on stray from the routed
 # layout at the top: its register tree's insertion read 60 to 80 ps longer
 # before routing than on extracted parasitics, so hold misses that the
-# global-route stage could not see appeared at sign-off. A round takes a
-# routed database (ECO_INPUT), extracts it, repairs slew, capacitance,
-# hold and setup on those parasitics, legalizes only the new and resized
-# cells, routes the nets whose pins changed and writes ECO_OUTPUT. The
-# router also moves wires that the round did not touch, the clock's among
-# them, so a second round repairs what the first one's routing left. A
-# round that finds nothing to repair writes its input unchanged.
+# global-route stage could not see appeared at sign-off. The router also
+# moves wires that a round did not touch, the clock's among them, so a
+# second round repairs what the first one's routing left.
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/lib/layout.tcl
 source flow/lib/names.tcl
+source flow/lib/eco_timing.tcl
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -28,46 +25,6 @@ if {[file exists flow/$design/eco.tcl]} {
     source flow/$design/eco.tcl
 }
 set block [ord::get_db_block]
-
-# Extract a written database in a child session and read its SPEF into
-# both corners. The placement estimate comes first: the SPEF replaces it on
-# every net it holds, and the resizer estimates again only the nets that a
-# repair changes. Without it, a net that repair_design split kept its
-# driver's whole extracted wire and the new net had none, so that the hold
-# repair after it read 15 ps on links into lane 0 that the routed layout
-# had at -7.8 ps (run record top-6).
-proc extract_corners {odb spef} {
-    set ::env(EXTRACT_ODB) $odb
-    set ::env(EXTRACT_SPEF) $spef
-    exec openroad -threads [sta::thread_count] -no_init -no_splash -exit flow/lib/extract.tcl \
-        > [file rootname $spef]_extract.log 2>@1
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
-
-# What a round repairs: setup or hold below zero at SS or FF, or any slew
-# or capacitance over its limit. (Counting fanout misses here crashed the
-# timer in CheckFanouts; repair_design covers fanout in every round.)
-proc misses {} {
-    set found {}
-    if {[slack_ps ss max] < 0} {
-        lappend found "setup [format %.1f [slack_ps ss max]] ps"
-    }
-    foreach corner {ss ff} {
-        if {[slack_ps $corner min] < 0} {
-            lappend found "hold at [string toupper $corner] [format %.1f [slack_ps $corner min]] ps"
-        }
-    }
-    foreach {what count} [list slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]] {
-        if {$count > 0} {
-            lappend found "$count $what"
-        }
-    }
-    return $found
-}
 
 # Repeaters that the resizer put inside the clock tree (between a tree
 # buffer and its loads) stand by their driver, and one of them left 116 um
@@ -111,6 +68,92 @@ proc centre_clock_repeaters {} {
         }
     }
     return $moved
+}
+
+# The router cuts a wire where its worker's box ends, always on a gcell
+# line, and the two pieces stay joined there. A joint on a pin of the net
+# makes that pin a term of any later worker whose box ends on the same
+# line, on the joint's side, and where every access point of the pin lies
+# on the other side the router stops with DRT-1231. This lists each net
+# whose wire has a joint on one of its pins, with that pin.
+proc pin_joint_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    foreach x [$grid getGridX] {
+        set line_x($x) 1
+    }
+    foreach y [$grid getGridY] {
+        set line_y($y) 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        # Only a plain point counts: an extended end is no pin contact
+        # for the router.
+        set joints {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            if {[info exists line_x($x)] || [info exists line_y($y)]} {
+                lappend joints [list [[$decoder getLayer] getName] $x $y]
+            }
+        }
+        foreach joint $joints {
+            set pin [pin_at $net {*}$joint]
+            if {$pin ne ""} {
+                lappend found [list $net $pin]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# The pin of a net whose shape on a layer holds a point, or ""
+proc pin_at {net layer x y} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getOrigin] origin_x origin_y
+        set orient [$inst getOrient]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                set x1 [$box xMin]
+                set x2 [$box xMax]
+                set y1 [$box yMin]
+                set y2 [$box yMax]
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {-$x2}] [expr {-$x1}]] x1 x2
+                }
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {-$y2}] [expr {-$y1}]] y1 y2
+                }
+                if {$x >= $origin_x + $x1 && $x <= $origin_x + $x2 && $y >= $origin_y + $y1 && $y <= $origin_y + $y2} {
+                    return "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer &&
+                    $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    return "PIN/[$bterm getName]"
+                }
+            }
+        }
+    }
+    return ""
 }
 
 rename_instance_nets
@@ -191,11 +234,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# A site of padding on each side of the moving cells keeps the pins of
-# their locked neighbours reachable. Without it a hold buffer abutted
-# u_sequencer.cell_221 on the restitched top, the router found no access
-# point for its pin B (DRT-1231), and the full reroute after that ended
-# at 163 markers.
+# A site of padding on each side keeps the moving cells off the pins of
+# their locked neighbours.
 set padded {}
 foreach name $changed_names {
     set cell [sta::find_instance $name]
@@ -230,26 +270,36 @@ foreach inst $changed {
         }
     }
 }
+
+# Kept wires that are joined on one of their own pins are routed again
+# with the round's nets. Such a joint on u_capture.square_q[7]_reg/D
+# stopped the top's first route in every build (run record eco-2).
+set joined [pin_joint_nets]
+foreach item $joined {
+    lassign $item net pin
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    puts "eco: [$net getName] is joined on $pin"
+}
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
 
-# The router can stop on a pin of an untouched cell that it finds without
-# an access point (DRT-1231), beside the cells that the ECO placed. On the
-# restitched top that was an XNOR2x1 whose input got a hold buffer, abutting
-# its neighbour on the left. The named cell then moves a site away from its
-# neighbours, its nets lose their wires, and a fresh session routes again,
-# up to three times.
+# A route that still stops on a pin without an access point (DRT-1231)
+# names its cell. That cell's nets then lose their wires, and a fresh
+# session routes again, up to three times. Rerouting the named cell's nets
+# cured such a stop in run record release-1, where moving the cell moved
+# nothing. Each attempt keeps its own input beside its log.
 set ::env(ECO_ROUTE_SIGNAL) M2-$top_signal_layer
 set ::env(ECO_ROUTE_CLOCK) M4-$top_signal_layer
-set ::env(ECO_ROUTE_INPUT) $build/${stage}_placed.odb
 set ::env(ECO_ROUTE_OUTPUT) $build/${stage}_routed.odb
 set ::env(ECO_ROUTE_DRC) $reports/${stage}_drc.rpt
 set ::env(ECO_ROUTE_BLOCKED) $build/${stage}_blocked.txt
 set ::env(ECO_ROUTE_MARKERS) $build/${stage}_markers.txt
-file delete -force $::env(ECO_ROUTE_OUTPUT) $::env(ECO_ROUTE_MARKERS)
+file delete -force $::env(ECO_ROUTE_OUTPUT) $::env(ECO_ROUTE_MARKERS) {*}[glob -nocomplain $build/${stage}_placed*.odb]
 set routed 0
 for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set ::env(ECO_ROUTE_INPUT) $build/${stage}_placed_$attempt.odb
     write_db $::env(ECO_ROUTE_INPUT)
     file delete -force $::env(ECO_ROUTE_BLOCKED)
     set status [catch {exec openroad -threads [sta::thread_count] -no_init -no_splash -exit flow/lib/eco_route.tcl \
@@ -267,21 +317,7 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
     if {$inst eq "NULL"} {
         utl::error FLW 44 "DRT-1231 names $blocked, which is not an instance"
     }
-    puts "eco: no access point on a pin of $blocked, which moves a site from its neighbours"
-    global_route -start_incremental
-    set locked {}
-    foreach other [$block getInsts] {
-        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-            $other setPlacementStatus LOCKED
-            lappend locked $other
-        }
-    }
-    set_placement_padding -instances [sta::find_instance $blocked] -left 1 -right 1
-    detailed_placement
-    set_placement_padding -global -left 0 -right 0
-    foreach other $locked {
-        $other setPlacementStatus PLACED
-    }
+    puts "eco: no access point on a pin of $blocked, whose nets are routed again"
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -289,7 +325,6 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
             incr rerouted
         }
     }
-    global_route -end_incremental
 }
 if {!$routed} {
     utl::error FLW 45 "the ECO's detailed route met a pin without access point three times"
@@ -299,6 +334,7 @@ close $file
 set out [open $reports/${stage}_route.txt a]
 puts $out "eco cells         [llength $changed]"
 puts $out "eco nets          $rerouted"
+puts $out "pin joints        [llength $joined]"
 puts $out "route attempts    [expr {$attempt + 1}]"
 puts $out "router markers    $markers"
 close $out
