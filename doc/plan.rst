@@ -579,9 +579,17 @@ they repaired did not hold on the routed layout (run record top-2).  The
 top's global route stage therefore repairs hold to 25 ps, so that most of
 the hold buffers are placed and routed with the rest of the design, and the
 ECO adds few cells beside routed ones (run record top-4); 40 ps needed more
-buffers than the resizer's limit.  When the router stops on a pin without
-an access point, the ECO routes every signal net again from a fresh global
-route.
+buffers than the resizer's limit.
+
+A round reads the constraints again once the SPEF is in, because the I/O
+delays are counted from the register nearest the mean clock arrival, and
+read before any parasitics that choice fell 18 ps off the mean on the top
+(run record timing-1).  Before it routes, a round also takes the wires off
+every kept net whose wire is joined on one of its own pins at a gcell line.
+A later router worker whose box ends on that line takes the pin as a term
+without any of its access points, and stops with DRT-1231 (run record
+eco-2).  If the router still stops on a pin without an access point, the
+named cell's nets lose their wires and a fresh session routes again.
 
 The top times its paths into the partitions from the partitions' views, and
 flat timing reads hold on some of them up to 7.9 ps worse than the top does

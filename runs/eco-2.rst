@@ -205,7 +205,7 @@ databases.  The lane's closed database holds 20 pin joints of the same
 kind, and its rounding ECO routed clean beside them.  Its route was left
 as it is, since its result must not change.  The global route stage also
 reads its constraints before any parasitics, and was not changed here.  We
-tried to dump the router's workers around the pin in its third pass, but
-the machine's memory limit ended that session when another top round
-started beside it.  The worker's box above therefore follows from the
+tried twice to dump the router's workers around the pin in its third pass,
+and both sessions ended before that pass on the shared machine, the first
+at its memory limit.  The worker's box above therefore follows from the
 router's pass table and the gcell grid, not from a dump.

@@ -88,4 +88,6 @@ signoff-6 cma_lane   eco       +23.6  0        +6.5  --       0     4,143      s
 signoff-6 cma_top    eco s-o   +21.4  0        +15.1 --       0     1,815      signoff-6
 release-1 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      release-1
 release-1 cma_top    eco s-o   +21.4  0        +15.1 --       0     1,815      release-1
+eco-2     cma_top    eco 1     +1.6   0        +7.5  --       0     --         eco-2
+eco-2     cma_top    eco 1     +20.0  0        +7.5  --       0     --         eco-2
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

@@ -116,6 +116,41 @@ only a typical view, which the constraints derate by 10% each way.
 | Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.5% | 100%, 100% | 100%, 100% | 99.9%, 99.9% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28, 16 | 28, 16 | 28, 18 | 28, 16 | 28, 16 |
 
+## Mutant survivors
+
+The survivors of the sign-off draws (default seed) are settled by proofs of
+`tests/mutants/mutant_proof.py` (`make mutant-proofs`, run records
+`mutants-3` to `mutants-5`), each set of properties with a control that must
+fail, or by simulation (`mutants-2`). Where a proof rests on a rule of the
+inputs, the rule is stated in the interface specification or the
+acquisition engine specification, and the last column names what checks it
+in every bench run.
+
+| Survivor | Draw | Settled by | Rule it rests on | Checked by |
+|---|---|---|---|---|
+| `sum_i[16]` stuck at 1 | update, all 29 | `update_lag_i_bit16` | the Q word of a sum comes in the cycle after its I word | RTL assertion `lane_q_word_follows_i_word` (update partition) |
+| `late_load` on every part | lane, ctl 91 | `lane_error_late_load` | symbols reach the error unit at least 8 cycles apart | RTL assertion `error_symbols_eight_cycles_apart` (lane) |
+| `u_lane3.phase[0]` stuck at 1 | top, ctl 100 | `lane_statistics_send`, `lane3_sums_in_filter` | the lanes send in the same cycles | RTL assertion `lanes_in_lockstep` (update partition) |
+| `fill_d1` stuck at 1 | lane, ctl 94 | `lane_fill_d1_stuck` | phase order, capture rule, tap order, first tap word | first tap word: proofs `update_first_tap_word`, `top_first_tap_word`; the others are taken from the specifications |
+| `fetch_slot[0]` inverted | lane, all 22 | `lane_fetch_order` | as `fill_d1` | as `fill_d1` |
+| `u_stats.clear` stuck at 0 | lane, ctl 97 | `lane_stats_clear` | phase order | taken from the specification |
+| `!second` stuck at 1 | update, all 0 | `update_stream_second_read` | the update partition's interface rules | RTL assertions `no_start_while_busy`, `no_tap_access_while_busy`; word counts from the specification |
+| `sum_i` loaded on every word | update, ctl 92 | `update_lag_i_every_cycle` | as `!second` | as `!second` |
+| `tap_idx` loaded in every cycle | update, ctl 93 | `update_tap_idx_idle` at the top | none beyond functional mode | |
+| `best_valid` reset to 1 | top, ctl 97 | `update_best_valid_reset` at the top | none beyond functional mode | |
+| `power_y_load` on every word | top, ctl 107 | `update_power_y_every_word` | interface rules and phase order | as `!second`; phase order from the specification |
+| `u_lane0.sweep[3]` inverted | top, ctl 109 | `lane_sweep_bit3_idle` | none | |
+| `u_norm.table_load` stuck at 1, `u_update.last_e0` inverted | top, all 7 and 27 | simulation (`mutants-2`) | | |
+| `error_addr == LAST_SYMBOL` inverted for `last_write` | lane, ctl 109 | simulation (`mutants-2`) | | |
+
+`y_valid` reset to 1 (lane, all 19) no longer survives: `reset_pass` aims a
+reset between a filter phase's last symbol and its error word, and the RTL
+assertion `lane_words_in_phase` (a lane sends words only into a phase that
+takes them) catches the mutant (run record `bench-checks-1`). The two
+lane-word assertions sit at the update partition's pin registers, so they
+are absent where the update partition is a netlist or a mutant, and the
+spacing assertion is absent where the lane is.
+
 ## RTL freeze
 
 The RTL is frozen from commit `5e2be28`, after the first sign-off runs of the
@@ -144,6 +179,7 @@ needs a reason from a report, a review or a failing test.
 | `make pictures`, `route-pictures`, `map-pictures` | the layout pictures in `runs/`, and the floorplan maps of the closed and the ECO'd top |
 | `make stage-times` | the runtime and peak memory of every stage that the build ran (`scripts/stage_times.py`) |
 | `make lane-sizes`, `macs-sweep` | the lane synthesized at 2, 4 and 8 MACs, and the workload's pass length at each |
+| `DESIGN=cma_top BUILD_DIR=build/cma_top openroad -exit scripts/flow_timing.tcl` | the flow's timing of a level's final database beside sign-off's, endpoint by endpoint, with the constraints as loaded and read again on the SPEF (`TIMING_CHECK=hold` for hold at FF) |
 | `python3 model/make_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 | `python3 model/check_model.py` | the reference model's self-check |
 
