@@ -634,7 +634,7 @@ module cma_update (
     // words of one sum, and the lag sums' hold path relies on the Q word
     // coming in the next cycle
     lane_q_word_follows_i_word: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
-        (in_gradient || in_correlation) && word_valid && !word_count[0] |=> grd_valid_q[0]);
+        !$past((in_gradient || in_correlation) && word_valid && !word_count[0]) || grd_valid_q[0]);
 
     no_start_while_busy: assert property (@(posedge clk) disable iff (reset || $realtime < 16ns)
         !(seq_start_q && busy));

@@ -51,7 +51,10 @@ netlist or a mutant, because a mutant run reads the mutated level without
 its assertions. The spacing check sits in the lane at the error unit's
 input, and is present wherever the lane is RTL.
 
-Yosys drops assertions, so the synthesized netlists stay as they were. We
+The Q word rule is written as ``!$past(...) || ...`` rather than with
+``|=>``, as the other RTL assertions are, because Icarus (the four-state
+run) parses no implication. Yosys drops assertions, so the synthesized
+netlists stay as they were. We
 synthesized the lane, the update partition, the top and the patched lane
 from the changed sources with ``flow/lib/synth.tcl``, and each ``1_synth.v``
 is byte-identical (``cmp``) to the one of the closed layouts. No layout
