@@ -90,4 +90,10 @@ release-1 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      r
 release-1 cma_top    eco s-o   +21.4  0        +15.1 --       0     1,815      release-1
 eco-2     cma_top    eco 1     +1.6   0        +7.5  --       0     --         eco-2
 eco-2     cma_top    eco 1     +20.0  0        +7.5  --       0     --         eco-2
+signoff-7 cma_lane   sign-off  +23.5  0        +6.9  --       0     4,132      signoff-7
+signoff-7 cma_update sign-off  +53.0  0        +8.3  --       0     1,549      signoff-7
+signoff-7 cma_lane   eco       +23.6  0        +6.5  --       0     4,143      signoff-7
+signoff-7 cma_top    eco 1     +20.0  0        +7.5  --       0     --         signoff-7
+signoff-7 cma_top    final     +20.0  0        +15.2 --       0     --         signoff-7
+signoff-7 cma_top    sign-off  +21.4  0        +15.8 --       0     1,816      signoff-7
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

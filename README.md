@@ -14,6 +14,90 @@ The routed layouts are in `runs/` (`cma_lane_route.png`, `cma_update_route.png`,
 `cma_top_route.png`), with the floorplan maps of the closed top and of the top
 with the ECO'd lanes (`cma_top_map.png`, `cma_top_eco_map.png`).
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with tests for the rules that three mutant
+proofs rested on, a case of the late change that saturates the MAC's Q sums,
+a timing ECO that reads its port delays as sign-off does and routes on its
+first attempt, and one copy of the two ECO scripts' timing work. The RTL's
+function, the partitions' layouts and the lane's ECO are those of 1.0. The
+top's layout changed from its timing ECO on.
+
+What changed since 1.0:
+
+- The interface specification (Lane partition) states that a lane sends
+  words only into a phase that takes them, so none between a reset and the
+  first start, that the Q word of a sum follows its I word in the next
+  cycle, and that symbols reach the error unit at least 8 cycles apart below
+  eight MACs. RTL assertions check each (`lane_words_in_phase`,
+  `lane_q_word_follows_i_word`, `error_symbols_eight_cycles_apart`), and each
+  fails on a faulty copy. The synthesized netlists are byte-identical.
+  `reset_pass` aims a reset between a filter phase's last symbol and its
+  error word, which catches `y_valid` reset to 1 (run record
+  `bench-checks-1`).
+- The late change's cases add `gradient_saturated`, which holds the centre
+  taps' I and Q sums at both bounds in every lane. The ECO'd lane's coverage
+  is 100% of lines and branches (run record `eco-case-1`).
+- The flow read the top's setup at +1.6 ps against sign-off's +21.4 ps,
+  because the constraints count every port delay from the register nearest
+  the mean clock arrival, and the flow chose it before any parasitics. The
+  ECO rounds and the final stage now read the constraints again on the SPEF,
+  and the flow reads +20.0 ps and hold +15.2 ps at FF against sign-off's
+  +21.4 and +15.8 ps on the same endpoints. The last 1.4 and 0.6 ps come
+  from the choice over SS and FF together (run records `timing-1`,
+  `signoff-7`). On the lane both agree to 0.1 ps.
+- The top ECO's first route stopped on a pin without access point, because
+  a kept wire was joined on that pin at a gcell line. The round now routes
+  such wires again (8 on the top), and routes on its first attempt. The
+  fallback keeps only the reroute of the named cell's nets (run record
+  `eco-2`). With the new reading the round adds 602 cells (5 more hold
+  buffers, on `smp_data` inputs), and sign-off's hold at FF rose from +15.1
+  to +15.8 ps.
+- `flow/lib/eco_timing.tcl` holds the extraction and miss reports that both
+  ECO scripts use. The lane ECO's result is unchanged (0 moved, 729 added,
+  581 removed, 0 resized).
+
+It is signed off in run record `signoff-7`: one `make signoff` on a clean
+clone beside the working tree (commit `6c32032`, with the restarts listed
+there), on the build folder of release 1.0, which rebuilt the stages whose
+inputs changed and ran every sign-off run and own check again.
+
+| Configuration | Sign-off run (signoff-7) | `signoff run --release` |
+|---|---|---|
+| `cma_lane` | PASS, 28 checks | PASS, 29 checks |
+| `cma_update` | PASS, 28; on the patched sources PASS, 28 | PASS, 29 |
+| `cma_top` | PASS, 29 | not run yet |
+| `cma_lane_eco` | PASS, 28 | running |
+| `cma_top_eco` | running | not run yet |
+
+The lock was compared in the frozen runs, and nothing is pending
+(`signoff/pending` is empty). Flat timing across both levels, the scan
+shift through every chain, the four-state reset run, the tap latency check
+and the clock slew check pass on the frozen design; on the ECO'd design the
+flat timing and clock slew checks of the top wait for its sign-off run.
+
+What stays open:
+
+- The release runs of both tops. Each takes about 75 minutes and 31 GB, so
+  they run one after the other, after the make.
+- The top's sinks spread over 131.2 ps at SS, because the restitched scan
+  chains and the 80 ps clock-path limit added repeaters to its register tree.
+  Its insertion and spread were not part of this release.
+- The flow picks the port delays' reference register over SS and FF together
+  and sign-off over one corner a session, which leaves the flow 1.4 ps
+  pessimistic in setup and 0.6 ps in hold on the top's ports. The stages
+  before the timing ECO still read the constraints before any parasitics.
+- The aimed reset of `reset_pass` holds at two MACs only. The spacing
+  assertion is not checked at eight MACs, and the two lane-word assertions
+  are absent where the update partition is a netlist or a mutant.
+- Every figure through an SRAM is an estimate, because the SRAMs have only a
+  typical view.
+- The lane's closed database holds 20 wires joined on their own pins, which
+  its ECO routed beside without a stop. The ECO'd lane's database file is not
+  repeatable byte for byte, though its content is (run record `eco-2`).
+- A top's sign-off run peaks at about 31 GB, so the two tops run one after
+  the other.
+
 ## Release 1.0
 
 Release 1.0 is the engine with the late change to the lane's error term,
@@ -50,35 +134,9 @@ designs at SS and FF in both modes, as do the scan shift through every
 chain, the four-state reset run, the tap latency check and the clock slew
 check (the table below).
 
-What stays open:
-
-- The top's setup margin at the flow's own extraction is thin (+1.6 ps,
-  against +21.4 ps at sign-off). Its sinks spread over 131 ps at SS, against
-  78 ps on the earlier spine plan, because the restitched scan chains and the
-  80 ps clock-path limit added repeaters to the register tree.
-- Every figure through an SRAM is an estimate, because the SRAMs have only a
-  typical view.
-- The ECO'd lane's coverage is 99.6% of lines and 99.5% of branches, over the
-  bar of 90%. The patched cases no longer reach the saturation of the MAC's
-  Q accumulator (`cma_lane_mac.v`, which the change does not touch), which
-  the frozen cases reach.
-- The survivors of the sign-off mutant draws are proved equivalent (run
-  records `mutants-3` to `mutants-5`), but two only in part. `sum_i[16]`
-  stuck at 1 is proved equivalent when each Q word follows its I word, and
-  differs with a gap. `late_load` is proved in the error unit only when
-  symbols come 8 cycles apart. `y_valid` reset to 1 is proved equivalent at
-  the top's ports, but not at the lane's pins, where it sends three
-  statistics words after a reset of 256 cycles that starts just before a
-  filter phase's last error. The bench has no check that would catch it (a
-  lane sends no word between a reset and its first phase). The check is
-  described in mutants-5 but not written, since it would change the bench
-  that every sign-off run judges.
-- The top ECO's fallback for a pin without access point pads the named cell,
-  which cannot help where the cell is already clear of its neighbours (run
-  record `release-1`). Its reroute of the cell's nets is what cured the case
-  that met it.
-- A top's sign-off run peaks at about 31 GB, so the two tops run one after
-  the other.
+Release 1.0.1 closes its open items on the mutant proofs, the ECO'd lane's
+coverage, the flow's setup figure on the top and the ECO's pin access
+fallback. The others stand in the list above.
 
 ## Targets and measured figures
 
