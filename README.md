@@ -67,7 +67,7 @@ inputs changed and ran every sign-off run and own check again.
 | `cma_lane` | PASS, 28 checks | PASS, 29 checks |
 | `cma_update` | PASS, 28; on the patched sources PASS, 28 | PASS, 29 |
 | `cma_top` | PASS, 29 | not run yet |
-| `cma_lane_eco` | PASS, 28 | running |
+| `cma_lane_eco` | PASS, 28 | PASS, 29 |
 | `cma_top_eco` | running | not run yet |
 
 The lock was compared in the frozen runs, and nothing is pending
