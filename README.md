@@ -68,13 +68,14 @@ inputs changed and ran every sign-off run and own check again.
 | `cma_update` | PASS, 28; on the patched sources PASS, 28 | PASS, 29 |
 | `cma_top` | PASS, 29 | not run yet |
 | `cma_lane_eco` | PASS, 28 | PASS, 29 |
-| `cma_top_eco` | running | not run yet |
+| `cma_top_eco` | PASS, 29 | not run yet |
 
 The lock was compared in the frozen runs, and nothing is pending
-(`signoff/pending` is empty). Flat timing across both levels, the scan
-shift through every chain, the four-state reset run, the tap latency check
-and the clock slew check pass on the frozen design; on the ECO'd design the
-flat timing and clock slew checks of the top wait for its sign-off run.
+(`signoff/pending` is empty). Flat timing across both levels passes on both
+designs at SS and FF in both modes, as do the scan shift through every
+chain, the four-state reset run, the tap latency check and the clock slew
+check, and `scripts/make_signoff.sh` counts 64 steps passed and none failed.
+Release 1.0.1 is complete once the release runs of both tops pass.
 
 What stays open:
 
@@ -140,11 +141,11 @@ fallback. The others stand in the list above.
 
 ## Targets and measured figures
 
-Figures come from the sign-off runs of run record `signoff-6`, one `make
-signoff` on a clean clone (commit `18a652e`, with the restarts listed in that
-record), and for `cma_top_eco` from run record `release-1` (commit
-`8310828`, the same clone and build), recorded in `runs/signoff.csv`, unless
-another run is named. The
+Figures come from the sign-off runs of run record `signoff-7`, one `make
+signoff` on a clean clone (commit `6c32032`, with the restarts listed in that
+record), recorded in `runs/signoff.csv`, unless another run is named. The
+release runs are those of signoff-7 for the partitions and of `release-1`
+(release 1.0) for the tops. The
 ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
 top with it (`cma_top_eco`); the update partition is the same in both. Every
 timing figure that involves an SRAM is an estimate, because the SRAMs have
@@ -152,16 +153,16 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30) | PASS, 29, release-1 (`--release`: PASS, 30) |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release` not yet run on 1.0.1) | PASS, 29 (`--release` not yet run on 1.0.1) |
 | Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +21.4 ps | +21.4 ps |
-| Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +15.1 ps (+18.6 at TT, +18.1 at SS) | +15.1 ps (+18.6 at TT, +18.1 at SS) |
-| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.9 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.9 ps | func SS +21.4 / +18.1 ps, func FF +107.3 / +6.5 ps, shift SS +4,641.4 / +18.1 ps, shift FF +4,762.5 / +6.5 ps |
+| Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +15.8 ps (+18.4 at TT, +18.0 at SS) | +15.8 ps (+18.4 at TT, +18.0 at SS) |
+| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +21.4 / +18.0 ps, func FF +107.3 / +6.9 ps, shift SS +4,641.3 / +18.0 ps, shift FF +4,762.4 / +6.9 ps | func SS +21.4 / +18.0 ps, func FF +107.3 / +6.5 ps, shift SS +4,641.3 / +18.0 ps, shift FF +4,762.4 / +6.5 ps |
 | Clock latency, skew, port registers | ports within 30 ps of the mean | 204 ps, 48.7 ps, 27.0 ps | 204 ps, 49.1 ps, 26.9 ps | 181 ps, 27.4 ps, 12.2 ps | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) |
 | Clock-pin slew at TT | at most 60 ps | 31.1 ps | 31.1 ps | 20.0 ps | 28.6 ps | 28.6 ps |
 | Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 46.8 ps at SS | 46.2 ps at SS | 49.7 ps at SS | 68.3 ps at SS | 68.3 ps at SS |
 | Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.57% | 0.82% | 1.59% VDD, 1.57% VSS | 1.59% VDD, 1.57% VSS |
 | Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Cells placed | about 120,000 in all | 30,924 | 31,072 | 10,941 | 12,708 of its own; logic cells of all levels 120,019 | 12,708 of its own; logic cells of all levels 120,607 |
+| Cells placed | about 120,000 in all | 30,924 | 31,072 | 10,941 | 12,713 of its own; logic cells of all levels 120,019 | 12,713 of its own; logic cells of all levels 120,607 |
 | Cells moved by the ECO | at most 3% of the lane's 30,844 cells (925) | | 0; 729 added, 581 removed, 0 resized, 1,806 nets rerouted | | | the top's netlist, placement, tree and pins unchanged (`frozen`) |
 | SRAMs | 12 | 2 (256x64) | 2 | 4 (64x28) | 12 in all | 12 |
 | SLVT share (`scripts/check_slvt.tcl`) | at most 32% | 8.7% | 8.8% | 7.7% | 12.2% | the top's own database |
@@ -171,8 +172,8 @@ only a typical view, which the constraints derate by 10% each way.
 | Tap latency (`scripts/tap_latency.sh`) | 5 cycles, bank read to lane operand | | | | pass, 298,800 words | pass, 298,800 words |
 | Pass cycles, load cycles | at most 30,720 / M + 520 = 15,880, and 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 |
 | Power, workload | | 19.9 mW | 19.9 mW | 17.3 mW | 100.6 mW, partitions included | 100.6 mW, partitions included |
-| Coverage | 90% of lines and branches | 100%, 100% | 99.6%, 99.5% | 100%, 100% | 100%, 100% | 99.9%, 99.9% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28, 16 | 28, 16 | 28, 18 | 28, 16 | 28, 16 |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29, 16 | 29, 16 | 28, 18 | 28, 16 | 28, 16 |
 
 ## Mutant survivors
 
