@@ -96,4 +96,5 @@ signoff-7 cma_lane   eco       +23.6  0        +6.5  --       0     4,143      s
 signoff-7 cma_top    eco 1     +20.0  0        +7.5  --       0     --         signoff-7
 signoff-7 cma_top    final     +20.0  0        +15.2 --       0     --         signoff-7
 signoff-7 cma_top    sign-off  +21.4  0        +15.8 --       0     1,816      signoff-7
+signoff-7 cma_top    eco s-o   +21.4  0        +15.8 --       0     1,816      signoff-7
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

@@ -252,7 +252,9 @@ session would remove it.
 What was not checked
 --------------------
 
-The top's final stage and the changed ECO were not run.  TT and the
+The top's final stage and the changed ECO were not run here; they ran in
+run record signoff-7, where the flow reads +20.0 ps and +15.2 ps against
+sign-off's +21.4 and +15.8 ps on the new database.  TT and the
 ``shift`` mode were not compared, and neither was the update partition's
 timing beyond its final stage.  Sign-off's latencies, data paths and CRPR are
 known only for the paths in its reports.  The as-loaded hold figures of
