@@ -162,15 +162,14 @@ one at a time, beside the two tops' runs::
     SIGNOFF PASS cma_update: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cma_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The frozen top's release run ran in a later session, in the same clone and
-build, alone at 12 threads (4,028 s); its ``record`` check compared the
-figures with ``runs/signoff.csv`` and passed::
+The tops' release runs ran in a later session, in the same clone and build,
+one after the other at 12 threads (4,028 s and 4,501 s); each run's ``record``
+check compared the figures with ``runs/signoff.csv`` and passed::
 
     SIGNOFF PASS cma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cma_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Not run
 -------
 
-The release run of ``cma_top_eco``, which takes about an hour and 31 GB and
-runs after the frozen top's.  TT and the ``shift``
-mode were not compared between the flow and sign-off.
+TT and the ``shift`` mode were not compared between the flow and sign-off.
