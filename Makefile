@@ -5,10 +5,22 @@
 # depends on them. The top, which runs alone after its partitions, takes 8.
 THREADS ?= 4
 THREADS_cma_top ?= 8
+# A grade's lane routes at 8 threads beside its update partition at 4, so
+# that the partitions' views are there sooner for its top.
+THREADS_cma_lane ?= $(if $(GRADE),8)
 # Threads of each top sign-off run
 SIGNOFF_THREADS_TOP ?= 8
 DEFINES ?=
 export FLOW_HOME ?= /opt/orfs/flow
+# A speed grade other than release 1.0.1's builds in a tree of its own,
+# laid out by make grade-1200 (flow/grade.mk), where this Makefile runs
+# with GRADE set. Empty for release 1.0.1.
+export GRADE ?=
+# A grade's pictures and pin tables, which are committed beside release
+# 1.0.1's, carry its name
+grade_tag := $(if $(GRADE),_$(GRADE))
+# The released flow files that a grade's own files read
+grade_sources := $(if $(GRADE),$(sort flow/grade.tcl $(wildcard flow/release/lib/*.tcl flow/release/*/setup.tcl flow/release/*/floorplan.tcl flow/release/*/clock_spine.tcl)))
 
 BUILD := build
 RTL := rtl
@@ -24,7 +36,7 @@ rtl_cma_update := $(wildcard $(RTL)/cma_update*.v) $(RTL)/cma_sram_64x28.v $(RTL
 rtl_cma_top := $(wildcard $(RTL)/*.v)
 headers := $(RTL)/cma_defs.vh
 
-kit := flow/lib/kit.tcl
+kit := flow/lib/kit.tcl $(grade_sources)
 common := $(kit) flow/lib/load.tcl
 views_cma_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_ss.lib $(BUILD)/$(p)/$(p)_ff.lib \
     $(BUILD)/$(p)/scan_chains.txt)
@@ -130,9 +142,9 @@ picture_lefs_cma_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 PYTHON_EXE ?= python3
 
 .PHONY: pictures
-pictures: $(foreach l,$(LEVELS),runs/$(l)_place.png)
+pictures: $(foreach l,$(LEVELS),runs/$(l)$(grade_tag)_place.png)
 
-runs/%_place.png: $(BUILD)/%/3_place.odb scripts/write_def.tcl scripts/layout_png.py
+runs/%$(grade_tag)_place.png: $(BUILD)/%/3_place.odb scripts/write_def.tcl scripts/layout_png.py
 	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$*/3_place.def $@ --width 1200 \
 	    $(foreach f,$(picture_lefs) $(picture_lefs_$*),--lef $(f)) >> $(BUILD)/$*/logs/picture.log 2>&1
@@ -156,18 +168,18 @@ four-state:
 
 # Layout pictures of the routed levels, from the final DEF
 .PHONY: route-pictures
-route-pictures: $(foreach l,$(LEVELS),runs/$(l)_route.png)
+route-pictures: $(foreach l,$(LEVELS),runs/$(l)$(grade_tag)_route.png)
 
-runs/%_route.png: $(BUILD)/%/6_final.odb scripts/layout_png.py
+runs/%$(grade_tag)_route.png: $(BUILD)/%/6_final.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$*/6_final.def $@ --width 1200 \
 	    $(foreach f,$(picture_lefs) $(picture_lefs_$*),--lef $(f)) > $(BUILD)/$*/logs/route_picture.log 2>&1
 
 # Floorplan maps of the closed top and of the top with the ECO'd lane:
 # partitions, the top's own logic, and its fill in the channels
 .PHONY: map-pictures
-map-pictures: runs/cma_top_map.png runs/cma_top_eco_map.png
+map-pictures: runs/cma_top$(grade_tag)_map.png $(if $(GRADE),,runs/cma_top_eco_map.png)
 map_lefs := $(kit_lef)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-runs/cma_top_map.png: $(BUILD)/cma_top/6_final.def $(BUILD)/cma_lane/cma_lane.lef $(BUILD)/cma_update/cma_update.lef scripts/level_map_png.py
+runs/cma_top$(grade_tag)_map.png: $(BUILD)/cma_top/6_final.def $(BUILD)/cma_lane/cma_lane.lef $(BUILD)/cma_update/cma_update.lef scripts/level_map_png.py
 	$(PYTHON_EXE) scripts/level_map_png.py $< $@ $(foreach f,$(map_lefs) $(filter %.lef,$^),--lef $(f))
 $(BUILD)/cma_top_eco/6_final.def: $(BUILD)/cma_top_eco/6_final.gds ;
 runs/cma_top_eco_map.png: $(BUILD)/cma_top_eco/6_final.def $(BUILD)/cma_lane_eco/cma_lane.lef $(BUILD)/cma_update/cma_update.lef scripts/level_map_png.py
@@ -238,8 +250,10 @@ $(foreach l,$(LEVELS),$(eval $(call level_gds,$(l))))
 gds: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds)
 
 # Bump feed points of the top for sign-off's drop analysis, from its grid
+ifeq ($(GRADE),)
 signoff/cma_top.bumps.toml: $(BUILD)/cma_top/2_floorplan.odb scripts/bump_sources.tcl
 	BUMP_ODB=$< BUMP_TOML=$@ $(OPENROAD) scripts/bump_sources.tcl
+endif
 
 # Every level to GDS from a clean checkout, then the sign-off command at
 # every level and the project's own checks. Each check starts as soon as
@@ -268,6 +282,9 @@ $(foreach l,$(LEVELS),$(eval $(filter %_$(l).status,$(layout_steps)): $(BUILD)/$
 $(so)/scan_cma_top.status: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 $(rtl_steps): FORCE
 	@$(call so_step,$(basename $(notdir $@)))
+# The faulty inputs that the project's checks must fail are run on
+# release 1.0.1's layouts; a grade runs only its own.
+negative_steps := $(if $(GRADE),$(grade_negative_steps),$(so)/check_negatives.status $(so)/clock_slew_negatives.status $(so)/flat_negatives.status)
 $(so)/check_negatives.status: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_final.gds) FORCE
 	@$(call so_step,check_negatives)
 
@@ -279,20 +296,18 @@ $(so)/flat_negatives.status: $(signoff_runs) FORCE
 # Only the partitions' sign-off runs go beside the top's build: the other
 # checks wait for the top's GDS, so that they never hold make's job slots
 # while the top waits.
-$(flat_steps) $(slew_steps) $(layout_steps) $(rtl_steps) $(so)/check_negatives.status \
-    $(so)/clock_slew_negatives.status $(so)/flat_negatives.status: | $(BUILD)/cma_top/6_final.gds
+$(flat_steps) $(slew_steps) $(layout_steps) $(rtl_steps) $(negative_steps): | $(BUILD)/cma_top/6_final.gds
 
-signoff: gds views $(signoff_runs) $(flat_steps) $(slew_steps) $(layout_steps) $(rtl_steps) $(so)/check_negatives.status \
-    $(so)/clock_slew_negatives.status $(so)/flat_negatives.status
+signoff: gds views $(signoff_runs) $(flat_steps) $(slew_steps) $(layout_steps) $(rtl_steps) $(negative_steps)
 	@bash scripts/make_signoff.sh
 
 # Pin order and port budgets of each partition, from its final database
 # and the constraints of both modes, and the faulty inputs that must fail
 .PHONY: pin-budgets pin-budgets-negative
-pin-budgets: $(foreach p,$(PARTITIONS),doc/pins/$(p).csv)
+pin-budgets: $(foreach p,$(PARTITIONS),doc/pins/$(p)$(grade_tag).csv)
 
-doc/pins/%.csv: $(BUILD)/%/6_final.odb flow/%/func.sdc flow/%/shift.sdc flow/%/setup.tcl $(common) scripts/pin_budgets.tcl
-	PIN_LEVEL=$* $(OPENROAD) scripts/pin_budgets.tcl
+doc/pins/%$(grade_tag).csv: $(BUILD)/%/6_final.odb flow/%/func.sdc flow/%/shift.sdc flow/%/setup.tcl $(common) scripts/pin_budgets.tcl
+	PIN_LEVEL=$* PIN_CSV=$@ $(OPENROAD) scripts/pin_budgets.tcl
 
 pin-budgets-negative: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.odb)
 	tests/cases/pin_budgets/run.sh $(BUILD)
@@ -312,4 +327,7 @@ include flow/views.mk
 mutant-proofs:
 	python3 tests/mutants/mutant_proof.py
 
+ifeq ($(GRADE),)
 include flow/eco.mk
+endif
+include flow/grade.mk

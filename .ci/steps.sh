@@ -22,6 +22,10 @@ for level in cma_top cma_lane cma_update; do
 done
 start place_cma_lane make ci-place THREADS="$THREADS"
 start synth_others make build/cma_update/1_synth.v build/cma_top/1_synth.v THREADS="$THREADS"
+# the 1.2 GHz grade's lane through global placement with its floorplan and
+# SLVT checks, and the grade's other levels synthesized, in its own tree
+start grade_1200_place make grade-1200-ci-place grade-1200-build/cma_update/1_synth.v \
+    grade-1200-build/cma_top/1_synth.v THREADS="$THREADS"
 wait
 
 # constraints and taps before routing, every level
@@ -31,6 +35,15 @@ start early_cma_update signoff run signoff/cma_update.toml -j "$THREADS" \
     --early build/cma_update/1_synth.v --out "$out/early_cma_update"
 start early_cma_top signoff run signoff/cma_top.toml -j "$THREADS" \
     --early build/cma_top/1_synth.v --out "$out/early_cma_top"
+
+# the grade's constraints and taps, every level, in the grade's tree
+grade_root=build/1200/root
+start early_cma_lane_1200 env -C "$grade_root" signoff run signoff/cma_lane_1200.toml -j "$THREADS" \
+    --early build/cma_lane/3_1_place_gp.odb --out build/ci/early_cma_lane_1200
+start early_cma_update_1200 env -C "$grade_root" signoff run signoff/cma_update_1200.toml -j "$THREADS" \
+    --early build/cma_update/1_synth.v --out build/ci/early_cma_update_1200
+start early_cma_top_1200 env -C "$grade_root" signoff run signoff/cma_top_1200.toml -j "$THREADS" \
+    --early build/cma_top/1_synth.v --out build/ci/early_cma_top_1200
 
 # line and branch coverage of all bench runs, every level
 for level in cma_top cma_lane cma_update; do
@@ -43,7 +56,8 @@ passed=0
 failed=0
 failures=""
 for name in model signoff_cma_top signoff_cma_lane signoff_cma_update place_cma_lane synth_others \
-    early_cma_lane early_cma_update early_cma_top coverage_cma_top coverage_cma_lane coverage_cma_update; do
+    early_cma_lane early_cma_update early_cma_top coverage_cma_top coverage_cma_lane coverage_cma_update \
+    grade_1200_place early_cma_lane_1200 early_cma_update_1200 early_cma_top_1200; do
     echo "=== $name"
     status=$(cat "$out/$name.status" 2> /dev/null || echo missing)
     if [ "$status" = 0 ]; then

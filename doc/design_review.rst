@@ -157,3 +157,48 @@ Layout review
 |     |          | see because it reads only the        | puts a repeater halfway to each      |                               |
 |     |          | registers' clock pins.               | group of loads over 50 um away.      |                               |
 +-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Found by reading the plan of the 1.2 GHz grade against the release 1.0.1
+figures that its budgets rest on; the fixes are in the specification (The
+1.2 GHz grade), and run record grade-1 gives each one's status.
+
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                    |
++=====+==========+======================================+======================================+===============================+
+| G1  | high     | A port delay's reference register    | The ``eq_rdata`` and ``smp_data``    | Setup at SS and hold at FF of |
+|     |          | sits at the mean but is launched     | capture registers are clocked 0 to   | the grade's top in its        |
+|     |          | late with no common-path credit,     | 15 ps after the mean at SS (leaf     | sign-off run, and the flow's  |
+|     |          | while a capture register at the mean | delay buffers after the spine),      | and sign-off's timing of the  |
+|     |          | is clocked early: about 76 ps of OCV | listed under ``[[timing.offset]]``,  | ten worst port endpoints (run |
+|     |          | at SS.  With 542 ps of input delay   | and their hold is repaired to the    | record grade-1)               |
+|     |          | and the released 164 ps data path,   | 15 ps target at FF on extracted      |                               |
+|     |          | ``eq_rdata_q[19]`` reads -17.6 ps    | parasitics, not beyond.              |                               |
+|     |          | with its register 22 ps before the   |                                      |                               |
+|     |          | mean and +3.1 ps at the mean.        |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| G2  | high     | A lane input pin with 613 ps of      | A partition's share of a pin path is | Each partition's sign-off run |
+|     |          | input delay at 833 ps has 190 ps for | its cells, the 30 ps port-skew limit | at 833 ps with those budgets, |
+|     |          | its pin buffer, hold cells and       | and about 10% of its insertion: 242  | and flat timing across both   |
+|     |          | setup, but its own run also charges  | ps for an input (input delay 561 ps) | levels at SS and FF (run      |
+|     |          | the port register's skew before the  | and 186 ps for an output (output     | record grade-1)               |
+|     |          | mean and the OCV over its 204 ps     | delay 617 ps), which leaves the top  |                               |
+|     |          | insertion: -47 ps; outputs at a      | 375 ps between two partition         |                               |
+|     |          | 135 ps share read -49 ps.            | registers.                           |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| G3  | medium   | Every top tree tried for release     | The grade keeps the 80 ps limit and  | The clock slew check on the   |
+|     |          | 1.0 that met the 80 ps transition    | sets no spread target; the port      | grade's final top at every    |
+|     |          | limit spread over at least 108 ps,   | registers sit against the mean as in | corner and mode, and setup at |
+|     |          | and the one near 60 ps had pins at   | G1, and the top's own register paths | SS of the top's own paths     |
+|     |          | 153 ps, since the top's registers    | are timed on the propagated tree.    | (run record grade-1)          |
+|     |          | lie over 537 um of channels.         |                                      |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+
+| G4  | medium   | Sized from their synthesized area,   | The grade's partitions are           | ``die_area_um2`` in each      |
+|     |          | about 17 um2 more cells in the       | fixed-die floorplans on the released | grade run, and the floorplan  |
+|     |          | update partition give one row more   | die; the floorplan check holds the   | check, in CI and on the final |
+|     |          | and a die outside the locked window, | outline and reports utilization      | layouts (run record grade-1)  |
+|     |          | and the floorplan check fails when   | beside the released figure, failing  |                               |
+|     |          | utilization moves a point.           | past 3 points of growth.             |                               |
++-----+----------+--------------------------------------+--------------------------------------+-------------------------------+

@@ -610,3 +610,103 @@ random starts failed on them, and dropped a hierarchical reference that
 neither RTL reader accepted (run record signoff-1).  From here on an RTL change
 needs a reason from a report, a review or a failing test, and the outlines
 above are the ones the limits may fix.
+
+The 1.2 GHz grade
+-----------------
+
+A second speed grade of the engine closes at 1.2 GHz (833 ps) at SS, as a
+drop-in for the same place on the chip.  Release 1.0.1 stays as released;
+the grade has its own flow files, configurations and build
+(``make grade-1200``).
+
+What stays as released: the function, with the late change's rounding and
+clamp (``e = clamp(((y * d) + 2048) >> 12, -16383, 16383)``) in the grade's
+RTL from the start; ``CMA_MACS_PER_LANE`` = 2, so a pass stays within
+15,880 cycles and a load within 1,024; the five-cycle tap latency and the
+one-cycle saturating accumulate; modes, corners, uncertainties, derates,
+the 32% SLVT cap, layers, the IR split, 16 scan chains a level and the
+80 ps clock-path transition limit (under a tenth of 833 ps); every outline,
+macro place and pin of the three levels; and the bench that judged release
+1.0.1, with the late change's test patch.  The grade's RTL is the released
+RTL with the late change's RTL patch applied; no other RTL file differs.
+
+=========== ====================== ========== ===========
+Clock       Source                 ``func``   ``shift``
+=========== ====================== ========== ===========
+``clk``     port, core clock       833 ps     10 ns
+``axi_clk`` port, divide-by-2      1,666 ps   10 ns
+=========== ====================== ========== ===========
+
+Top port budgets, each rounded so that none is kinder than its share of the
+period, all from the mean clock arrival at the registers with minimum
+delays of 0:
+
+======================= ================== ===========
+Ports                   Share              Delay
+======================= ================== ===========
+``smp_*``               45% of ``clk``     375 ps
+``eq_*``                65% of ``clk``     542 ps
+``s_axi_*``, ``done``,  40% of ``axi_clk`` 667 ps
+``irq``
+scan ports in ``func``  40% of ``clk``     334 ps
+every port in ``shift`` 40% of 10 ns       4.0 ns
+======================= ================== ===========
+
+``rst_n`` is bounded by one ``clk`` period, 833 ps.
+
+**Capture registers against the mean.**  A port delay counts from the
+register nearest the mean clock arrival, launched late with no common-path
+credit, so a capture register at the mean still carries about 76 ps of OCV
+against it at SS.  The ``eq_rdata`` inputs then leave 833 - 30 - 542 = 261 ps
+less that OCV, about 167 ps of data path with setup.  The ``eq_rdata`` and
+``smp_data`` capture registers are therefore clocked 0 to 15 ps after the
+mean at SS: after the spine's balance, the clock stage puts a BUFx4 (about
+15 ps at SS) ahead of each of their leaf groups whose earliest register is
+still before the mean, until none is.  They are listed under the top's
+``[[timing.offset]]``.  Their hold, with minimum input delays of 0, is
+repaired to the 15 ps target at FF on extracted parasitics by the timing ECO.
+
+**Partition pin budgets.**  A partition's run refers its pin budgets to
+its register nearest the mean, launched late and captured early, so its
+share of a pin path is its own cells plus the 30 ps port-skew limit plus
+the OCV over its own insertion, about 10% of its 180 to 204 ps at SS:
+
+========= ========================================= ====== ===========
+Pin       Cells                                     Share  Delay
+========= ========================================= ====== ===========
+input     buffer 40 + hold cells 120 + setup 31     242 ps 561 ps
+          = 191, + skew 30 + OCV 21
+output    clock to output 75 + buffer 40 + wire 20  186 ps 617 ps
+          = 135, + skew 30 + OCV 21
+========= ========================================= ====== ===========
+
+The delays are 833 - 30 - share, and the top keeps 833 - 30 - 242 - 186 =
+375 ps of wire between two partition registers, against hops of at most
+about 150 um.
+
+**Floorplan.**  The partitions are fixed-die floorplans on the released die
+and core (lane 125.55 x 83.70 um, update 58.59 x 58.59 um): the grade's
+floorplan script places the released macros, regions, keep-outs and pins
+on that die instead of sizing an outline from the synthesized area.  The
+floorplan check holds the outline and reports utilization on the placed
+database before repair beside the released 51.7% (lane) and 55.5%
+(update); more than 3 points of growth fails it, since past that the grade
+needs a new outline.  The top's outline follows the lane row and is the
+released 537.84 x 268.92 um.
+
+**Vt and sizing.**  The layout stages may resize the scan flops (SDFHx1 to
+x4, LVT or SLVT), since the lane's worst paths at 833 ps began with a
+SDFHx1's clock-to-output into a wide operand fanout.  Synthesis still keeps
+scan flops out of the logic.  The SLVT share stays within 32% at every
+level.
+
+**Clock tree.**  The top's sinks spread over 131 ps in release 1.0.1, and no
+tree met both a small spread and the 80 ps transition limit, because the
+top's registers lie over 537 um of channels.  The grade keeps the 80 ps limit
+and sets no spread target; the port registers sit against the mean as
+above, and the top's own register paths are timed on the propagated tree
+as built.
+
+**Power.**  Power scales with the clock, so the drop analysis takes 2.27 mW
+for each active 256x64 and 0.68 mW for each 64x28 (the released 2.0 and
+0.6 mW times 943/833).

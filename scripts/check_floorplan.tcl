@@ -27,6 +27,15 @@ figure "aspect" [format "%.3f:1" $aspect] "target $target_aspect:1"
 if {abs($aspect - $target_aspect) > 0.005} {
     fail [format "the die is %.3f:1, not %.1f:1" $aspect $target_aspect]
 }
+# A speed grade's partitions are fixed-die floorplans on the released
+# outline (die_size in the grade's setup.tcl).
+if {[info exists die_size]} {
+    lassign $die_size fixed_width fixed_height
+    if {abs([microns [$die dx]] - $fixed_width) > 1e-3 || abs([microns [$die dy]] - $fixed_height) > 1e-3} {
+        fail [format "the die is %.3f x %.3f um, not the released %.2f x %.2f" \
+            [microns [$die dx]] [microns [$die dy]] $fixed_width $fixed_height]
+    }
+}
 
 # Core margin. The core's width and height are whole sites and rows, so
 # the east and north margins may be up to one site or row wider.
@@ -92,6 +101,16 @@ if {$placed_block ne ""} {
     set value [format "%.1f%% on %s" [expr {100 * $measured}] [file tail $placed_odb]]
     if {$target_utilization eq ""} {
         figure "utilization before repair" $value "no target, the lane row sets the outline"
+    } elseif {[info exists released_utilization]} {
+        # On a fixed die utilization follows the netlist. It is reported
+        # beside the released figure, and more than 3 points of growth
+        # needs a new outline.
+        set growth [expr {100 * $measured - $released_utilization}]
+        figure "utilization before repair" $value [format "released %.1f%%, %+.1f points, at most +3" $released_utilization $growth]
+        if {$growth > 3.0} {
+            fail [format "utilization before repair is %.1f%%, %.1f points over the released %.1f%%" \
+                [expr {100 * $measured}] $growth $released_utilization]
+        }
     } else {
         figure "utilization before repair" $value [format "target %.0f%%, within 1 point" [expr {100 * $target_utilization}]]
         if {$utilization != $target_utilization} {

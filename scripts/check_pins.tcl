@@ -19,13 +19,23 @@ set sides {
     }
 }
 
-# layers as the floorplan places each side's pin rows
-set script [open flow/$level/floorplan.tcl]
+# layers as the floorplan places each side's pin rows, in the level's
+# floorplan and any floorplan that it sources (a speed grade's reads the
+# released one)
 set layers {}
-foreach {line side layer} [regexp -all -inline -line {^\s*place_pin_row\s+(\w+)\s+(M\d+)} [read $script]] {
-    dict lappend layers $side $layer
+set pending [list flow/$level/floorplan.tcl]
+while {[llength $pending]} {
+    set pending [lassign $pending file]
+    set script [open $file]
+    set text [read $script]
+    close $script
+    foreach {line side layer} [regexp -all -inline -line {^\s*place_pin_row\s+(\w+)\s+(M\d+)} $text] {
+        dict lappend layers $side $layer
+    }
+    foreach {line sourced} [regexp -all -inline -line {^\s*source\s+(\S+/floorplan\.tcl)\s*$} $text] {
+        lappend pending $sourced
+    }
 }
-close $script
 
 proc side_of {name} {
     global sides level

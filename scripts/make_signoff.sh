@@ -38,6 +38,16 @@ for mode in func shift; do
 done
 steps="$steps scan_cma_lane_eco scan_cma_top_eco four_state_eco tap_latency_eco floorplan_cma_lane_eco slvt_cma_lane_eco"
 
+# A speed grade (GRADE set, in the grade's tree) runs the released design's
+# steps on its own build, with its configurations, and no ECO: its RTL has
+# the late change from the start. Its faulty input is the floorplan
+# check's fixed-die case.
+grade="${GRADE:-}"
+if [ -n "$grade" ]; then
+    steps=$(tr ' ' '\n' <<< "$steps" | grep -v -e _eco -e _negatives | tr '\n' ' ')
+    steps="$steps floorplan_negatives"
+fi
+
 if [ $# -eq 0 ]; then
     passed=0
     failed=0
@@ -118,10 +128,18 @@ case "$name" in
         command=(tests/cases/clock_slew/run.sh build/signoff) ;;
     flat_negatives)
         command=(tests/cases/flat_timing/run.sh build/signoff) ;;
+    floorplan_negatives)
+        command=(tests/cases/checks/grade_run.sh build) ;;
     signoff_*)
         # the top's levels check reads the partitions' runs, so make runs
-        # the partitions first
-        command=(signoff run "signoff/${name#signoff_}.toml" -j "${SIGNOFF_THREADS:-$THREADS}" --record) ;;
+        # the partitions first. A grade's run goes where the level's would,
+        # in the grade's own build.
+        if [ -n "$grade" ]; then
+            command=(signoff run "signoff/${name#signoff_}_$grade.toml" --out "build/signoff/${name#signoff_}"
+                -j "${SIGNOFF_THREADS:-$THREADS}" --record)
+        else
+            command=(signoff run "signoff/${name#signoff_}.toml" -j "${SIGNOFF_THREADS:-$THREADS}" --record)
+        fi ;;
     flat_*)
         IFS=_ read -r _ mode corner <<< "$name"
         command=(env FLAT_MODE="$mode" FLAT_CORNER="$corner" sta -no_init -exit scripts/flat_timing.tcl) ;;
