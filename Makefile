@@ -19,6 +19,9 @@ export GRADE ?=
 # A grade's pictures and pin tables, which are committed beside release
 # 1.0.1's, carry its name
 grade_tag := $(if $(GRADE),_$(GRADE))
+# A grade's partitions take the timing ECO too, which passes a database
+# with no miss through.
+grade_eco_levels := $(if $(GRADE),cma_lane cma_update)
 # The released flow files that a grade's own files read
 grade_sources := $(if $(GRADE),$(sort flow/grade.tcl $(wildcard flow/release/lib/*.tcl flow/release/*/setup.tcl flow/release/*/floorplan.tcl flow/release/*/clock_spine.tcl)))
 
@@ -73,6 +76,8 @@ $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(call step,$(2)).stamp
 	    $(TIME) -o $(BUILD)/$(1)/logs/$(call step,$(2)).time $(subst -threads $(THREADS) ,-threads $(call level_threads,$(1)) ,$(4)) > $(BUILD)/$(1)/logs/$(call step,$(2)).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/$(call step,$(2)).log; exit 1; }
 	@cat $(BUILD)/$(1)/logs/$(call step,$(2)).time
+	@# A stage that passes its input through copies it with its old date.
+	@touch $$@
 endef
 
 define level
@@ -219,7 +224,7 @@ route_stage = $(common) flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/func.s
 # A level listed in ECO_LEVELS gets two rounds of timing ECO on its routed
 # database, on extracted parasitics, ahead of the fill. The second round
 # repairs what the first one's routing left, or passes its input through.
-ECO_LEVELS := cma_top
+ECO_LEVELS := cma_top $(grade_eco_levels)
 eco_inputs = $(call route_stage,$(1)) $(wildcard flow/$(1)/eco.tcl) flow/lib/layout.tcl flow/lib/names.tcl flow/lib/eco.tcl flow/lib/eco_timing.tcl \
     flow/lib/eco_route.tcl flow/lib/extract.tcl
 routed = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_2_route.odb)

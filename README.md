@@ -229,8 +229,10 @@ needs a reason from a report, a review or a failing test.
 | `make eco-lane`, `eco-layout` | the late change as a layout ECO on the closed lane, and the top's GDS with the ECO'd lane |
 | `make eco-signoff-lane`, `eco-signoff-top` | `signoff` on the ECO'd lane and on the top with it, in the tree `build/eco/root` where the patched sources stand in |
 | `make mutant-proofs` | the proofs that the surviving mutants are equivalent |
+| `make grade-1200` | the 1.2 GHz grade: every level to GDS in its tree `build/1200/root`, then `signoff` on `cma_lane_1200`, `cma_update_1200` and `cma_top_1200` and the project's own checks on the grade (`scripts/make_signoff.sh` with `GRADE=1200`) |
+| `make grade-1200-TARGET` | any target of this Makefile in the grade's tree, for example `grade-1200-build/cma_lane/3_place.odb` or `grade-1200-route-pictures` |
 | `make signoff` | the same from a clean checkout with the late change's ECO, then `signoff` on `cma_lane`, `cma_update`, `cma_top`, `cma_lane_eco` and `cma_top_eco`, and the project's own checks on both designs (`scripts/make_signoff.sh`) |
-| `make ci` | the test command: sign-off of the sources, coverage and mutants at every level, the lane through global placement with its floorplan checks, and the early sign-off runs |
+| `make ci` | the test command: sign-off of the sources, coverage and mutants at every level, the lane through global placement with its floorplan checks, and the early sign-off runs, for release 1.0.1 and for the 1.2 GHz grade |
 | `make scan-shift`, `four-state`, `tap-latency` | the scan shift simulation of every level, the four-state reset simulation and the tap latency check |
 | `make check-layout`, `check-negatives` | the floorplan, layer and SLVT checks on the final databases, and the faulty copies that each must fail |
 | `make pictures`, `route-pictures`, `map-pictures` | the layout pictures in `runs/`, and the floorplan maps of the closed and the ECO'd top |
