@@ -82,15 +82,15 @@ cma_update,wire_length_um,61583.8
 cma_update_1200,bench_load_cycles,1024
 cma_update_1200,bench_macs_per_lane,2
 cma_update_1200,bench_pass_cycles,14996
-cma_update_1200,cell_area_um2,1553
+cma_update_1200,cell_area_um2,1554.83
 cma_update_1200,core_area_um2,3123.69
 cma_update_1200,die_area_um2,3432.79
 cma_update_1200,excepted_endpoints,0
 cma_update_1200,exceptions,2
-cma_update_1200,hold_slack_ns,0.007924
+cma_update_1200,hold_slack_ns,0.009254
 cma_update_1200,period_ns,0.833
-cma_update_1200,power_mw,19.5378
-cma_update_1200,setup_slack_ns,-0.001704
+cma_update_1200,power_mw,19.522
+cma_update_1200,setup_slack_ns,0.002139
 cma_update_1200,synth_cells,9178
 cma_update_1200,timed_endpoints,7572
-cma_update_1200,wire_length_um,62229.4
+cma_update_1200,wire_length_um,62265.6

@@ -56,6 +56,8 @@ if {![info exists level]} {
         fail "$level is not a level of the engine"
         exit 1
     }
+    # the kit's settings first, which a speed grade's setup reads
+    source flow/lib/kit.tcl
     source flow/$level/setup.tcl
     set partition_level [expr {$level ne "cma_top"}]
 }

@@ -12,13 +12,16 @@ from collections import OrderedDict
 
 def unit(name, kind):
     """The unit of a path's start or end: the port at the level's edge,
-    the instance's first name component, or "level" for the level's own
-    registers."""
+    the instance's first name component, a partition for a pin of it, or
+    "level" for the level's own registers."""
     if "port" in kind:
         return "port " + re.sub(r"\[\d+\]$", "[*]", name)
     if "." in name:
         return name.split(".")[0]
-    return "level"
+    if "/" in name:
+        return name.split("/")[0]
+    # a register of the level's own, or a partition or latch by its name
+    return "level" if name.endswith("_reg") else name
 
 
 def paths(text):
