@@ -24,8 +24,7 @@ start place_cma_lane make ci-place THREADS="$THREADS"
 start synth_others make build/cma_update/1_synth.v build/cma_top/1_synth.v THREADS="$THREADS"
 # the 1.2 GHz grade's lane through global placement with its floorplan and
 # SLVT checks, and the grade's other levels synthesized, in its own tree
-start grade_1200_place make grade-1200-ci-place grade-1200-build/cma_update/1_synth.v \
-    grade-1200-build/cma_top/1_synth.v THREADS="$THREADS"
+start grade_1200_place make grade-1200-ci-place grade-1200-synth THREADS="$THREADS"
 wait
 
 # constraints and taps before routing, every level

@@ -9,7 +9,8 @@
 # sources and settings, and nothing of release 1.0.1's build is touched.
 #
 #   make grade-1200            every level to GDS, sign-off and own checks
-#   make grade-1200-TARGET     any target of this Makefile in the grade's tree
+#   make grade-1200-TARGET     any target of this Makefile in the grade's tree,
+#                              grade-1200-build/FILE for a file of its build
 
 ifeq ($(GRADE),)
 grade_1200 := $(BUILD)/1200
@@ -22,6 +23,11 @@ grade-1200: grade-1200-tree
 
 grade-1200-%: grade-1200-tree FORCE
 	@$(MAKE) --no-print-directory -C $(grade_1200)/root GRADE=1200 $*
+
+# a file of the grade's build (a pattern without a slash matches only the
+# file's own name)
+grade-1200-build/%: grade-1200-tree FORCE
+	@$(MAKE) --no-print-directory -C $(grade_1200)/root GRADE=1200 build/$*
 else
 # the floorplan check's fixed-die mode, on a wrong outline
 grade_negative_steps := $(so)/floorplan_negatives.status

@@ -14,6 +14,21 @@ cma_lane,setup_slack_ns,0.023533
 cma_lane,synth_cells,28284
 cma_lane,timed_endpoints,14108
 cma_lane,wire_length_um,133540
+cma_lane_1200,bench_load_cycles,1024
+cma_lane_1200,bench_macs_per_lane,2
+cma_lane_1200,bench_pass_cycles,14996
+cma_lane_1200,cell_area_um2,4156.2
+cma_lane_1200,core_area_um2,9950.85
+cma_lane_1200,die_area_um2,10508.5
+cma_lane_1200,excepted_endpoints,0
+cma_lane_1200,exceptions,2
+cma_lane_1200,hold_slack_ns,0.00492
+cma_lane_1200,period_ns,0.833
+cma_lane_1200,power_mw,22.702
+cma_lane_1200,setup_slack_ns,0.004804
+cma_lane_1200,synth_cells,28434
+cma_lane_1200,timed_endpoints,14108
+cma_lane_1200,wire_length_um,133670
 cma_lane_eco,bench_load_cycles,1024
 cma_lane_eco,bench_macs_per_lane,2
 cma_lane_eco,bench_pass_cycles,14996

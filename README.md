@@ -14,6 +14,42 @@ The routed layouts are in `runs/` (`cma_lane_route.png`, `cma_update_route.png`,
 `cma_top_route.png`), with the floorplan maps of the closed top and of the top
 with the ECO'd lanes (`cma_top_map.png`, `cma_top_eco_map.png`).
 
+## The 1.2 GHz grade
+
+A second speed grade of the same engine, closed at 1.2 GHz (833 ps) at SS
+as a drop-in for the same place on the chip (specification, The 1.2 GHz
+grade). It is built and signed off by `make grade-1200` in its own tree
+`build/1200/root`, where the released sources with the late change's
+patches stand in for `rtl`, `tb`, `model` and `tests`, `flow/LEVEL` holds
+the grade's files from `flow/1200/` over the released ones, and `build` is
+the grade's own. Its configurations are `cma_lane_1200`, `cma_update_1200`
+and `cma_top_1200`, each with its locked limits file; they run only in that
+tree. Release 1.0.1 below is unchanged: its synthesized netlists are
+byte-identical to those of `15c82f5`, and no stage of its build would run
+again (run record `grade-1`).
+
+What the grade changes against release 1.0.1, each with its reason in the
+specification and run record `grade-1`:
+
+- The RTL is the released RTL with the late change's rounding and clamp
+  (its RTL patch); no other RTL file differs. The released bench with the
+  late change's test patch judges it.
+- Constraints at 833 and 1,666 ps with every budget derived again: `smp_*`
+  375 ps, `eq_*` 542 ps, AXI 667 ps, scan ports in `func` 334 ps, partition
+  inputs 561 ps and outputs 617 ps (the partition's cells, the 30 ps
+  port-skew limit and the OCV over its insertion, design review G2).
+- Fixed-die partitions on the released outlines (G4); the floorplan check
+  holds the outline and fails past 3 points of utilization growth.
+- Scan flops may be resized in the layout stages, and the placement's setup
+  repair runs up to two more rounds (the lane: -55.5 ps to +0.1 ps placed).
+- The `eq_rdata` and `smp_data` capture registers are clocked 0 to 15 ps
+  after the mean at SS (G1) and listed under `[[timing.offset]]`; at global
+  route their hold is repaired to the ECO's 15 ps and no further.
+- Both partitions take the timing ECO too; it repaired the update
+  partition's one 1.7 ps setup miss on an output port.
+
+GRADE_RESULTS
+
 ## Release 1.0.1
 
 Release 1.0.1 is release 1.0 with tests for the rules that three mutant
