@@ -84,3 +84,69 @@ Fixes, in the plan's order
 
 The lane's placed timing is therefore within the 42 ps asked before any
 clock tree, and the update partition's met.
+
+The top
+~~~~~~~
+
+The top placed on the grade's partition views read -6.7 ps (one endpoint,
+``scan_in`` into lane 0) after the released repair and +0.4 ps after one
+more round, with 18,241 cells, 33.5% utilization and 8.0% SLVT.  Its worst
+paths at placement, grouped by unit, are the 16 ``scan_in`` ports into
+``u_lane0`` (+0.4 to +13.9 ps), the register file's AXI paths and the
+sequencer.  With ideal clocks these figures do not yet carry the
+reference register's OCV of G1; the clock stage below does.
+
+G1 on the clock stage: after the spine balanced the top's trees against
+the partitions (mean register arrival 570.3 ps at SS), the 28 ``eq_rdata``
+capture registers sat in three leaf groups 7.0 to 7.8 ps before the mean.
+A BUFx4 ahead of each group moved them to +19.4 to +21.8 ps, past the
+15 ps window, in a trial on release 1.0.1's partition views, so each group
+now gets the fastest buffer first, swapped for the next slower one while
+the group is early: one BUFx16f each put them at +11.1 to +12.4 ps.  The 64
+``smp_data`` capture registers (named ``u_capture.beat_data*`` by
+synthesis, behind the capture unit's clock gate) were already at +8.9 to
++12.5 ps and got none.  After the clock stage's repairs and legalization
+the worst of them reads +16.9 ps at SS (``u_eq_port.eq_rdata_q[26]_reg``),
+1.9 ps past the window.
+
+First full pass
+---------------
+
+Each partition was routed, streamed and signed off while the top was
+built; the top followed on the partitions' final views.  Both partitions
+take the timing ECO on their routed databases in the grade.  The lane's
+two rounds found no miss and passed it through.  The update partition's
+first round read setup -1.7 ps at SS on one output port (the sign-off run
+before the ECO read the same endpoint, ``tap_data[97]_reg`` to
+``tap_data[97]``, at -1.7 ps), repaired it with 31 cells, routed on the
+first attempt with no router marker, and its flow then read +2.6 ps.  The
+tree builder's dummy loads with open outputs (two BUFx12 in the update
+partition) stopped the ECO's clock repeater pass, which reads each
+buffer's output net, so the grade's partition ECOs remove them first.
+
+============================ ============================ ============================
+Figure                       ``cma_lane_1200``            ``cma_update_1200``
+============================ ============================ ============================
+Sign-off                     SIGNOFF PASS, 27 checks      SIGNOFF PASS, 27 checks
+Setup at SS (worst path)     +4.8 ps, ``cap_data_q[50]``  +2.1 ps, ``tap_data[16]``
+                             to ``scan_out[2]``           to ``tap_data[16]``
+Setup at SS, inside          +12.0 ps, ``u_stats``        +18.2 ps, ``u_correlation``
+                             squarer                      product
+Hold at FF                   +4.9 ps, ``scan_in[15]`` to  +9.3 ps, ``u_correlation``
+                             a MAC's SI                   multiplier operand's SI
+Clock insertion at SS        208 ps, skew 49.0 ps         181 ps, skew 36.6 ps
+Port registers               21.9 ps from the mean        14.2 ps
+IR drop                      0.65%                        0.93%
+Utilization, final           55.9% (cells and macros)     61.0%
+SLVT share, final            14.0%                        7.7%
+Die                          10,508.5 um2                 3,432.8 um2
+============================ ============================ ============================
+
+The partitions' own checks on their final layouts all pass: floorplan and
+SLVT, scan shift through every chain, the clock slew check at SS, TT and
+FF in both modes (worst 51.0 ps in the lane, 45.1 ps in the update
+partition, against 80), and the floorplan check's fixed-die case on a
+faulty copy of the update partition (one row taller and 3.8 points fuller,
+``tests/cases/checks/grade_run.sh``), which fails as it must on both
+rules.  The four-state reset run and the tap latency check pass on the
+grade's RTL.
