@@ -150,3 +150,63 @@ faulty copy of the update partition (one row taller and 3.8 points fuller,
 ``tests/cases/checks/grade_run.sh``), which fails as it must on both
 rules.  The four-state reset run and the tap latency check pass on the
 grade's RTL.
+
+The top's layout
+~~~~~~~~~~~~~~~~
+
+Setup at SS by stage of the top, as the flow reads it (the stages before
+the ECO on estimates, the ECO rounds and the final stage on extracted
+parasitics, with the constraints read again on the SPEF):
+
+================ ============ ==================================================
+Stage            Setup WNS    Worst
+================ ============ ==================================================
+placement        +0.4 ps      ``scan_in`` into ``u_lane0``, ideal clocks
+clock tree       +5.2 ps      hold +4.8 ps at FF after 1,447 hold buffers
+global route     -44.1 ps     ``scan_in[6]`` into ``u_lane0``; no overflow
+ECO round 1, in  -35.0 ps     ``eq_rdata[27]``; hold -11.2 ps at FF, 37 slew
+ECO round 2, in  -13.2 ps     279 cells changed by round 1, 328 nets routed
+final            -5.3 ps      ``eq_rdata[4]`` to ``u_eq_port.eq_rdata_q[4]_reg``,
+                              TNS -26.0 ps; hold +13.3 ps at FF
+================ ============ ==================================================
+
+Both ECO rounds routed on their first attempt with no router marker (round
+2: 58 cells, 82 nets).  The first round twice stopped with GRT-0703 on the
+setup repair's first move, a buffer removal beside ``eq_rdata[27]``; with
+the input port nets held and no buffer removal in setup repair
+(``flow/1200/cma_top/eco.tcl``) it went from -35.0 to +0.2 ps on its own
+estimate before routing.
+
+At global route the worst paths were the 16 ``scan_in`` ports into lane 0
+in ``func`` (334 ps budget).  The port sits at (271, 0) um on the south
+edge, lane 0's pin at (71, 183) um; the wire repeater that the clock stage
+put at (207, 74) drove the last 246 um unbuffered, 152 ps of wire with
+460 ps of slew at the pin, since the partitions' views give their pins no
+slew limit, and global route's setup repair removed 8 buffers there.  In
+a trial on that database, ``repair_design -max_wire_length 100`` took the
+worst of those paths from -80.9 to -6.6 ps on placement estimates
+(``scan_in[6]`` to +2.9 ps with four repeaters).  The ECO's repairs on
+extracted parasitics closed them in this pass.
+
+The worst remaining path is ``eq_rdata[4]`` into its capture register,
+-5.3 ps: seven hold buffers (148 ps at SS) stand between the port and the
+register, and on the final layout the 28 ``eq_rdata`` capture registers
+arrive -3.8 to -0.3 ps against the registers' mean of 514.3 ps at SS, not
+the +11.1 to +12.4 ps that the clock stage set on its estimates: the mean
+fell by 52 ps from the clock stage (565.9 ps) to extraction, and the
+equalizer port unit's tree less.  The 64 ``smp_data`` capture registers
+stay at +7.3 to +11.3 ps.  So G1's offset holds for ``smp_data`` and not
+for ``eq_rdata`` once routed: it has to be set again on extracted
+parasitics, in the ECO, where the hold buffers can then be trimmed to
+their 15 ps target with the register in place.
+
+The top's tree at SS on the final layout: insertion 471.3 to 606.5 ps,
+mean 514.3 ps, so its sinks spread over 135.2 ps (131.2 ps in release
+1.0.1); the port registers lie within 23.7 ps of the mean
+(``u_eq_port.eq_tap[16]_reg``); the worst clock-pin slew is 70.4 ps at
+``spine_tap_u_lane2/A``.
+
+Stage times of the top at 8 threads, beside the partitions' sign-off runs
+and the CI run: placement 164 + 950 s, clock tree 536 s, global route
+1,048 s, detailed route 1,473 s, ECO rounds 1,862 and 1,708 s, final
+957 s, GDS 45 s.
