@@ -210,3 +210,66 @@ Stage times of the top at 8 threads, beside the partitions' sign-off runs
 and the CI run: placement 164 + 950 s, clock tree 536 s, global route
 1,048 s, detailed route 1,473 s, ECO rounds 1,862 and 1,708 s, final
 957 s, GDS 45 s.
+
+Sign-off of the top, flat timing and the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cma_top_1200.toml`` at 12 threads in the grade's
+tree: SIGNOFF FAIL, 27 passed, failed: slack (setup/func/SS -4.6 ps,
+``eq_rdata[4]`` to ``u_eq_port.eq_rdata_q[4]_reg/D``, 7 of 4,154 endpoints
+missing by 21.5 ps in all, every one an ``eq_rdata`` capture register).
+Hold is +13.3 ps at FF and +15.6 ps at SS, the IR drop 1.81% (VDD) and
+1.79% (VSS) against 2.0%, the port registers within 23.7 ps of the mean
+(limit 41.7 ps), clock-pin slew 31.6 ps at TT, 0 DRC beyond stock, 0
+router markers, power 114.4 mW with the partitions, and the levels check
+passes on the partitions' runs.  The miss stands in ``signoff/pending``
+under ``cma_top_1200`` with its figure.
+
+Flat timing across both levels: func SS setup -4.6 ps (TNS -21.5 ps, the
+same seven endpoints), hold +15.6 ps; func FF +88.3 / +7.7 ps; shift SS
++4,708.4 / +15.6 ps; shift FF +4,783.2 / +7.7 ps.  Flat hold inside the
+lane reads 7.7 ps at FF against the lane's own +4.9 ps and the top's
++13.3 ps.  The clock slew check passes on the top at every corner and mode
+(worst 70.4 ps at SS, ``spine_tap_u_lane2/A``); scan shift through all 16
+chains of the top, the floorplan check and the SLVT share (13.7%) pass.
+``scripts/make_signoff.sh`` with ``GRADE=1200`` counts 35 of 37 steps
+passed; ``signoff_cma_top`` and ``flat_func_SS`` fail.
+
+``scripts/flow_timing.tcl`` on the top's final database, beside this run:
+with the constraints read again on the SPEF the flow reads the ten worst
+port endpoints 0.6 to 0.7 ps below sign-off (-5.3 against -4.6 ps on
+``eq_rdata_q[4]``, +0.3 against +0.9 ps on ``eq_rdata_q[7]``); as loaded,
+before parasitics, it reads them 5.4 to 5.5 ps lower still.
+
+What the review's findings showed
+---------------------------------
+
+- G1: the offset put every ``smp_data`` capture register 7.3 to 11.3 ps
+  after the mean on the final layout, and those inputs pass.  The
+  ``eq_rdata`` registers, set to +11.1 to +12.4 ps on the clock stage's
+  estimates, arrive 3.8 to 0.3 ps before the mean once extracted, and
+  seven of their inputs miss by up to 4.6 ps: the offset has to be set on
+  extracted parasitics.  The flow and sign-off agree within 0.7 ps on those
+  endpoints.
+- G2: both partitions sign off at 833 ps with the derived budgets (561 ps
+  inputs, 617 ps outputs); their worst pin paths are +4.8 ps (lane output)
+  and +2.1 ps (update output), and flat timing meets every path across the
+  partition pins.
+- G3: with no spread target the top's sinks spread over 135.2 ps at SS, the
+  clock slew check passes at every corner and mode (70.4 ps worst), and
+  the top's own register paths meet setup at SS; its only misses are the
+  ``eq_rdata`` port paths.
+- G4: both partitions keep the released die (``die_area_um2`` 10,508.5 and
+  3,432.8 um2, inside the locked windows), with utilization before repair
+  at +0.1 and +0.0 points, and the fixed-die floorplan check fails on the
+  faulty copy as it must.
+
+Time of the grade's build
+-------------------------
+
+``make grade-1200`` was not run from a clean checkout in one go here: the
+build was made stage by stage beside trials and a CI run.  Its stages add
+up, on the longest chain, to the lane (2,466 s), then the top (9,177 s),
+its sign-off run (about 5,400 s at 12 threads) and flat timing and the
+clock slew checks (about 300 s): about 4.8 hours, with the partitions'
+sign-off runs (13 and 33 minutes) beside the top's build.

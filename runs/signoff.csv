@@ -62,6 +62,23 @@ cma_top,setup_slack_ns,0.021366
 cma_top,synth_cells,7016
 cma_top,timed_endpoints,8497
 cma_top,wire_length_um,235629
+cma_top_1200,bench_load_cycles,1024
+cma_top_1200,bench_macs_per_lane,2
+cma_top_1200,bench_pass_cycles,14996
+cma_top_1200,cell_area_um2,1795.73
+cma_top_1200,core_area_um2,140309
+cma_top_1200,die_area_um2,144636
+cma_top_1200,excepted_endpoints,204
+cma_top_1200,exceptions,8
+cma_top_1200,hold_slack_ns,0.013339
+cma_top_1200,max_delays_ns,10.833
+cma_top_1200,pass_cycles_over_mac_cycles,-364
+cma_top_1200,period_ns,0.833
+cma_top_1200,power_mw,114.394
+cma_top_1200,setup_slack_ns,-0.004617
+cma_top_1200,synth_cells,7016
+cma_top_1200,timed_endpoints,8497
+cma_top_1200,wire_length_um,235296
 cma_top_eco,bench_load_cycles,1024
 cma_top_eco,bench_macs_per_lane,2
 cma_top_eco,bench_pass_cycles,14996

@@ -57,23 +57,29 @@ unless a script is named.
 
 | Figure | Limit | `cma_lane_1200` | `cma_update_1200` | `cma_top_1200` |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | the sign-off run was not finished when this landed; its timing part reads setup -4.6 ps at SS (7 `eq_rdata` endpoints, TNS -21.5 ps) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | FAIL, 27 passed, failed: slack (pending row) |
 | Setup at SS, 833 ps | met | +4.8 ps (`cap_data_q[50]_reg` to `scan_out[2]`) | +2.1 ps (`tap_data[16]_reg` to `tap_data[16]`) | -4.6 ps (`eq_rdata[4]` to `u_eq_port.eq_rdata_q[4]_reg`), 7 endpoints, TNS -21.5 ps; flow -5.3 ps |
 | Hold at FF | met | +4.9 ps | +9.3 ps | +13.3 ps (`cap_data[75]_reg/SI`) |
-| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | not run yet (needs the top's finished sign-off run) |
+| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | func SS -4.6 (TNS -21.5) / +15.6 ps, func FF +88.3 / +7.7 ps, shift SS +4,708.4 / +15.6 ps, shift FF +4,783.2 / +7.7 ps |
 | Clock insertion, register skew, port registers at SS | ports within 5% of the period, 41.7 ps | 208 ps, 49.0 ps, 21.9 ps | 181 ps, 36.6 ps, 14.2 ps | 514 ps mean (471 to 607), sinks over 135.2 ps, ports 23.7 ps (flow, final layout) |
-| Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 51.0 ps at SS | 45.1 ps at SS | not run yet |
-| Static IR drop | 1.0% a partition, 2.0% the top | 0.65% | 0.93% | not read yet |
+| Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 51.0 ps at SS | 45.1 ps at SS | 70.4 ps at SS (`spine_tap_u_lane2/A`) |
+| Static IR drop | 1.0% a partition, 2.0% the top | 0.65% | 0.93% | 1.81% VDD, 1.79% VSS |
 | Utilization before repair (`scripts/check_floorplan.tcl`) | released figure, at most +3 points | 51.8% (released 51.7%) | 55.5% (released 55.5%) | 33.4% (no target; the lane row sets the outline) |
 | Die | the released outline | 125.55 x 83.70 um | 58.59 x 58.59 um | 537.84 x 268.92 um |
 | SLVT share (`scripts/check_slvt.tcl`, final database) | at most 32% | 14.0% | 7.7% | 13.7% |
-| Cells placed | | 31,139 | 11,012 | 22,531 of its own before fill |
+| Cells placed | | 31,139 | 11,012 | 12,382 of its own; logic cells of all levels 120,607 |
 | Scan shift (`scripts/scan_shift.sh`) | every chain shifted through | 16 chains of 212 to 213, pass | 16 of 106, pass | 16 chains through every partition, pass |
 | Four-state reset, tap latency | pass | | | pass, pass (the grade's RTL) |
-| Pass cycles, load cycles | at most 15,880 and 1,024 | 14,996, 1,024 | 14,996, 1,024 | in the sign-off run |
-| Mutants caught, in control | | 29 of 30, 16 of 20 | 28 of 30, 18 of 20 | in the sign-off run |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | in the sign-off run |
-| Power, workload | | 22.7 mW | 19.5 mW | in the sign-off run |
+| Pass cycles, load cycles | at most 15,880 and 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 |
+| Mutants caught, in control | | 29 of 30, 16 of 20 | 28 of 30, 18 of 20 | 28 of 30, 16 of 20 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Power, workload | | 22.7 mW | 19.5 mW | 114.4 mW, partitions included |
+
+`scripts/make_signoff.sh` with `GRADE=1200` counts 35 of its 37 steps
+passed; `signoff_cma_top` and `flat_func_SS` fail on the same seven
+`eq_rdata` endpoints, which stand in `signoff/pending` with their figure.
+On the ten worst port endpoints the flow, with the constraints read again
+on the SPEF, reads 0.6 to 0.7 ps below sign-off (`scripts/flow_timing.tcl`).
 
 What stays open on the grade:
 
