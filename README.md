@@ -156,8 +156,8 @@ inputs changed and ran every sign-off run and own check again.
 | `cma_lane_eco` | PASS, 28 | PASS, 29 |
 | `cma_top_eco` | PASS, 29 | PASS, 30 checks |
 
-The lock was compared in the frozen runs, and nothing is pending
-(`signoff/pending` is empty). Flat timing across both levels passes on both
+The lock was compared in the frozen runs, and nothing of release 1.0.1 is
+pending (`signoff/pending` holds only the 1.2 GHz grade's row). Flat timing across both levels passes on both
 designs at SS and FF in both modes, as do the scan shift through every
 chain, the four-state reset run, the tap latency check and the clock slew
 check, and `scripts/make_signoff.sh` counts 64 steps passed and none failed.
