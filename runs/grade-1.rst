@@ -45,15 +45,15 @@ The 20 worst setup paths at SS of the lane, grouped by unit
 (``scripts/path_summary.py`` on the stage's ``3_place_setup.rpt``), before
 and after the fixes below:
 
-======================== ======================= =======================
-Start -> end unit        Released repair         Two more rounds
-======================== ======================= =======================
-``u_stats`` -> ``u_stats``  8, -55.5 to +2.5 ps  8, +0.1 to +2.5 ps
-``u_error`` -> ``u_error``  5, -48.8 to +2.2 ps  2, +0.5 to +2.2 ps
-``mac[0]`` -> lane          1, +1.5 ps           1, +1.5 ps
-lane -> lane                4, +1.8 to +2.7 ps   7, +1.8 to +2.9 ps
-``u_stats`` -> lane         2, +2.7 ps           2, +2.7 ps
-======================== ======================= =======================
+============================ ======================= =======================
+Start -> end unit            Released repair         Two more rounds
+============================ ======================= =======================
+``u_stats`` -> ``u_stats``   8, -55.5 to +2.5 ps     8, +0.1 to +2.5 ps
+``u_error`` -> ``u_error``   5, -48.8 to +2.2 ps     2, +0.5 to +2.2 ps
+``mac[0]`` -> lane           1, +1.5 ps              1, +1.5 ps
+lane -> lane                 4, +1.8 to +2.7 ps      7, +1.8 to +2.9 ps
+``u_stats`` -> lane          2, +2.7 ps              2, +2.7 ps
+============================ ======================= =======================
 
 The misses were the statistics unit's and the error unit's squarer slices
 (``u_stats.y_hold[0]_reg`` to ``u_stats.y_slice_cross[16]_reg`` at -55.5 ps,

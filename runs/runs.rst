@@ -97,4 +97,12 @@ signoff-7 cma_top    eco 1     +20.0  0        +7.5  --       0     --         s
 signoff-7 cma_top    final     +20.0  0        +15.2 --       0     --         signoff-7
 signoff-7 cma_top    sign-off  +21.4  0        +15.8 --       0     1,816      signoff-7
 signoff-7 cma_top    eco s-o   +21.4  0        +15.8 --       0     1,816      signoff-7
+grade-1   cma_lane   placement +0.1   0        -2.0  --       --    --         grade-1
+grade-1   cma_update placement +2.8   0        -10.6 --       --    --         grade-1
+grade-1   cma_top    placement +0.4   0        -0.1  --       --    --         grade-1
+grade-1   cma_top    grt       -44.1  -110.8   +23.5 0        --    --         grade-1
+grade-1   cma_top    final     -5.3   -26.0    +13.3 --       0     --         grade-1
+grade-1   cma_lane   sign-off  +4.8   0        +4.9  --       0     4,156      grade-1
+grade-1   cma_update sign-off  +2.1   0        +9.3  --       0     1,555      grade-1
+grade-1   cma_top    sign-off  -4.6   -21.5    +13.3 --       0     1,796      grade-1
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========
