@@ -88,7 +88,7 @@ Offset Name           Acc  Reset   Fields
 0x20   CONV_SHIFT     RW   6       4:0 settle when the gain is below ``Eb >> CONV_SHIFT``
 0x24   MAX_HALVINGS   RW   4       3:0 step halvings before the energy counts as settled
 0x28   PASS_COUNT     RO   0       7:0 passes of the last or current acquisition
-0x2C   RESTART_COUNT  RO   0       3:0 restarts of the last or current acquisition
+0x2C   RESTART_COUNT  RO   0       4:0 restarts of the last or current acquisition
 0x30   ENERGY         RO   0       31:0 bits 33:2 of the last pass energy
 0x34   BEST_ENERGY    RO   0       31:0 bits 33:2 of the best energy
 0x38   POWER          RO   0       15:0 ``Pm``, 19:16 exponent ``p``

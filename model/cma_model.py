@@ -496,7 +496,7 @@ class Acquisition:
         energy = self.last_energy if self.last_energy is not None else 0
         return {
             "PASS_COUNT": self.pass_count & 0xFF,
-            "RESTART_COUNT": self.restart_count & 0xF,
+            "RESTART_COUNT": self.restart_count,
             "ENERGY": energy >> 2,
             "BEST_ENERGY": self.best_energy >> 2,
             "POWER": (self.power["p"] << 16) | self.power["pm"],

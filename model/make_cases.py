@@ -317,6 +317,16 @@ def build_cases():
             note = "The workload signal at a mean power of about 1.5 x 2^%d, so p = %d, stopped after one pass." % (
                 exponent, exponent)
         add("power%d" % exponent, beats, note, {"PASS_LIMIT": 1}, clipped=clipped)
+
+    # At MU_BASE 30 no tap moves, so every round takes two passes and ends in
+    # a singular test at lag 0, and the count passes fifteen
+    beats, clipped = block(clean, noise, NOMINAL_RMS / 2)
+    x_i, x_q, _, _ = model.unpack_beats(beats)
+    add("restart_count_16", model.pack_beats(x_i, x_q, x_i, x_q),
+        "The half-amplitude workload block with its Y samples equal to its X samples (p = 8), RESTART_LIMIT 15, "
+        "PASS_LIMIT 255, MU_BASE 30 and MAX_HALVINGS 0. No tap moves, the default set is singular at lag 0 in every "
+        "round, and the engine stops after the sixteenth restart with RESTART_COUNT 16.",
+        {"RESTART_LIMIT": 15, "PASS_LIMIT": 255, "MU_BASE": 30, "MAX_HALVINGS": 0}, clipped=clipped)
     return cases
 
 

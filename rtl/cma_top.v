@@ -86,7 +86,7 @@ module cma_top (
     wire        taps_written;
     wire        warm_flag;
     wire [7:0]  pass_count;
-    wire [3:0]  restart_count;
+    wire [4:0]  restart_count;
     wire [31:0] energy;
     wire [31:0] best_energy;
     wire [15:0] power_mean;

@@ -57,7 +57,7 @@ module cma_top_regs (
     input  wire        taps_written,
     input  wire        warm_flag,
     input  wire [7:0]  pass_count,
-    input  wire [3:0]  restart_count,
+    input  wire [4:0]  restart_count,
     input  wire [31:0] energy,
     input  wire [31:0] best_energy,
     input  wire [15:0] power_mean,
@@ -165,7 +165,7 @@ module cma_top_regs (
             ADDR_CONV_SHIFT: read_value = {27'd0, conv_shift};
             ADDR_MAX_HALVINGS: read_value = {28'd0, max_halvings};
             ADDR_PASS_COUNT: read_value = {24'd0, pass_count};
-            ADDR_RESTART_COUNT: read_value = {28'd0, restart_count};
+            ADDR_RESTART_COUNT: read_value = {27'd0, restart_count};
             ADDR_ENERGY: read_value = energy;
             ADDR_BEST_ENERGY: read_value = best_energy;
             ADDR_POWER: read_value = {12'd0, power_exp, power_mean};

@@ -26,7 +26,7 @@ module cma_top_sequencer (
     output reg  [2:0]  status_code,
     output reg         taps_written,
     output reg  [7:0]  pass_count,
-    output reg  [3:0]  restart_count,
+    output reg  [4:0]  restart_count,
     output reg  [31:0] energy,
     output reg  [31:0] best_energy,
 
@@ -177,7 +177,7 @@ module cma_top_sequencer (
             status_code <= 3'd0;
             taps_written <= 1'b0;
             pass_count <= 8'd0;
-            restart_count <= 4'd0;
+            restart_count <= 5'd0;
             energy_load <= 1'b0;
             best_load <= 1'b0;
             load_start <= 1'b0;
@@ -198,7 +198,7 @@ module cma_top_sequencer (
                         busy <= 1'b1;
                         done <= 1'b0;
                         pass_count <= 8'd0;
-                        restart_count <= 4'd0;
+                        restart_count <= 5'd0;
                         wrote <= 1'b0;
                         load_start <= 1'b1;
                         state <= S_LOAD;
@@ -289,9 +289,9 @@ module cma_top_sequencer (
                 S_CORR: begin
                     if (sts_done_q) begin
                         if (sts_singular_q) begin
-                            restart_count <= restart_count + 4'd1;
+                            restart_count <= restart_count + 5'd1;
                             best_load <= 1'b1;
-                            if (restart_count == restart_limit_q) begin
+                            if (restart_count == {1'b0, restart_limit_q}) begin
                                 result <= CODE_RESTART_LIMIT;
                                 state <= S_FINISH;
                             end else begin

@@ -1725,6 +1725,9 @@ module cma_tb;
 
         // Restart with saturated negation
         run_case("restart_saturated");
+
+        // Sixteen restarts at RESTART_LIMIT 15
+        run_case("restart_count_16");
     endtask
 
     initial begin
