@@ -47,7 +47,8 @@ the 1,024th beat has been taken.  A beat is taken in a cycle where both
 ``smp_valid`` and ``smp_ready`` are high.  The source may stall at any time.
 With no stall, the first and last beats are taken 1,023 cycles apart, so a
 block loads in 1,024 cycles.  While ``rst_n`` is low ``smp_ready`` is low at
-once, and it stays low after reset until an acquisition starts.
+once, and it stays low after reset until an acquisition starts.  It rises by
+the time the START's write response is offered.
 
 Equalizer tap port
 ~~~~~~~~~~~~~~~~~~
@@ -72,14 +73,19 @@ Registers
 
 Offsets are bytes.  Reserved bits read 0 and ignore writes.  Every write is a
 whole word (``s_axi_wstrb`` is ignored).  An offset not in this table gives
-SLVERR and no effect.
+SLVERR and no effect.  A write to a RO register gets OKAY and has no effect.
 
 ====== ============== ==== ======= =============================================================
 Offset Name           Acc  Reset   Fields
 ====== ============== ==== ======= =============================================================
 0x00   CAP            RO   --      7:0 MACS_PER_LANE, 15:8 taps (15), 23:16 lanes (4)
-0x04   CTRL           WO   0       0 START: write 1 to start an acquisition
-0x08   STATUS         RO   0       0 busy, 1 done, 5:2 status code, 6 taps written, 7 warm flag
+0x04   CTRL           WO   0       0 START: write 1 to start an acquisition; a write with bit 0 clear
+                                   has no effect and gets OKAY, idle or busy; a read returns 0 with OKAY
+0x08   STATUS         RO   0       0 busy, 1 done (reads as the ``done`` output), 5:2 status code,
+                                   6 taps written: the last acquisition wrote its best set to the
+                                   equalizer (CONVERGED, PASS_LIMIT with a best set, READBACK),
+                                   7 warm flag; the status code and bit 6 change only when an
+                                   acquisition stops, and START does not clear them
 0x0C   IRQ_EN         RW   0       0 enable ``irq``
 0x10   IRQ_STATUS     RW1C 0       0 pending: set when an acquisition finishes
 0x14   PASS_LIMIT     RW   64      7:0 passes before the engine stops
@@ -89,11 +95,16 @@ Offset Name           Acc  Reset   Fields
 0x24   MAX_HALVINGS   RW   4       3:0 step halvings before the energy counts as settled
 0x28   PASS_COUNT     RO   0       7:0 passes of the last or current acquisition
 0x2C   RESTART_COUNT  RO   0       4:0 restarts of the last or current acquisition
-0x30   ENERGY         RO   0       31:0 bits 33:2 of the last pass energy
-0x34   BEST_ENERGY    RO   0       31:0 bits 33:2 of the best energy
-0x38   POWER          RO   0       15:0 ``Pm``, 19:16 exponent ``p``
+0x30   ENERGY         RO   0       31:0 bits 33:2 of the last pass energy; START sets it to 0, so it
+                                   reads 0 until the first pass ends, and after a stop with no pass
+                                   (PASS_LIMIT 0)
+0x34   BEST_ENERGY    RO   0       31:0 bits 33:2 of the best energy; START sets it to full scale, and it
+                                   then follows ``Eb`` after every pass and restart
+0x38   POWER          RO   0       15:0 ``Pm``, 19:16 exponent ``p``; kept until the load of the next
+                                   acquisition ends
 0x40   TAP_ADDR       RW   0       7:6 branch, 5:0 word
-0x44   TAP_DATA       RW   --      27:0 tap word at TAP_ADDR; write stores, read fetches
+0x44   TAP_DATA       RW   --      27:0 tap word at TAP_ADDR; write stores, read fetches; an access
+                                   leaves TAP_ADDR unchanged (it does not advance)
 ====== ============== ==== ======= =============================================================
 
 Accesses that meet
@@ -102,7 +113,8 @@ Accesses that meet
 The slave serves one transaction at a time.  A write is performed once both its
 address and its data have arrived, in either order, and its response follows.
 When a read and a write are both waiting in the same cycle, the write is
-performed first.
+performed first.  A write counts as waiting only once both its address and its
+data have arrived, so a read that arrives before that is served first.
 
 ``busy`` is decided in the ``clk`` domain.  It is set in the cycle that a START
 write takes effect and clears when the acquisition finishes.
@@ -117,6 +129,12 @@ TAP_DATA read when idle           OKAY with the word
 configuration write while busy    OKAY; the value applies from the next START
 IRQ_STATUS write of 1             clears pending, and ``irq`` falls; START clears it too
 a tap write followed by START     the write completes first (one transaction at a time)
+START as an acquisition ends      accepted once ``busy`` has cleared in the ``clk`` domain, which can
+                                  come before ``done`` rises; ``done``, pending and ``irq`` then need
+                                  not rise for the acquisition that ended.  For example, a START whose
+                                  address and data were taken in the last ``axi_clk`` cycles before
+                                  ``done`` would rise gets OKAY, and ``done`` then rises for one
+                                  ``axi_clk`` cycle or not at all, as the ``clk`` phase of the finish falls
 ================================= ===============================================================
 
 Reset
@@ -124,6 +142,8 @@ Reset
 
 A reset in mid-transaction drops it: no response is given, and the master must
 issue it again after reset.  No handshake completes while ``rst_n`` is low.
+After ``rst_n`` falls, ``done`` and ``irq`` fall at the next ``axi_clk`` edge,
+and ``eq_valid`` falls by the second ``clk`` edge.
 The first access may be made in the first ``axi_clk`` cycle after the reset
 ends, and it completes normally.  ``rst_n`` must stay low for at least 8
 ``axi_clk`` cycles.
