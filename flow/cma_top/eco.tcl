@@ -19,3 +19,17 @@ if {[llength $partition_clock_pins] != 5} {
     utl::error FLW 10 "[llength $partition_clock_pins] partition clock pins found, 5 expected"
 }
 set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
+
+# The moving cells get no padding at the top. With a site on each side, the
+# legalizer stopped on signal 11 in its padding check while it placed the
+# fenced cells of the first round (run record signoff-8).
+if {[info commands released_set_placement_padding] eq ""} {
+    rename set_placement_padding released_set_placement_padding
+    proc set_placement_padding {args} {
+        if {"-instances" in $args} {
+            puts "eco: the moving cells are not padded at the top"
+            return
+        }
+        released_set_placement_padding {*}$args
+    }
+}
