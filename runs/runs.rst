@@ -105,4 +105,9 @@ grade-1   cma_top    final     -5.3   -26.0    +13.3 --       0     --         g
 grade-1   cma_lane   sign-off  +4.8   0        +4.9  --       0     4,156      grade-1
 grade-1   cma_update sign-off  +2.1   0        +9.3  --       0     1,555      grade-1
 grade-1   cma_top    sign-off  -4.6   -21.5    +13.3 --       0     1,796      grade-1
+signoff-8 cma_top    eco 1     +1.1   0        +10.2 --       0     --         signoff-8
+signoff-8 cma_top    final     +1.1   0        +11.4 --       0     --         signoff-8
+signoff-8 cma_top    sign-off  +4.8   0        +11.4 --       0     1,804      signoff-8
+grade-2   cma_top    final     -3.9   -16.2    +10.0 --       0     --         grade-2
+grade-2   cma_top    timing    +0.3   0        +10.0 --       --    --         grade-2
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

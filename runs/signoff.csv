@@ -48,20 +48,20 @@ cma_lane_eco,wire_length_um,136310
 cma_top,bench_load_cycles,1024
 cma_top,bench_macs_per_lane,2
 cma_top,bench_pass_cycles,14996
-cma_top,cell_area_um2,1815.81
+cma_top,cell_area_um2,1803.98
 cma_top,core_area_um2,140309
 cma_top,die_area_um2,144636
 cma_top,excepted_endpoints,204
 cma_top,exceptions,8
-cma_top,hold_slack_ns,0.015801
+cma_top,hold_slack_ns,0.011353
 cma_top,max_delays_ns,10.943
 cma_top,pass_cycles_over_mac_cycles,-364
 cma_top,period_ns,0.943
-cma_top,power_mw,100.611
-cma_top,setup_slack_ns,0.021366
-cma_top,synth_cells,7016
-cma_top,timed_endpoints,8497
-cma_top,wire_length_um,235629
+cma_top,power_mw,100.635
+cma_top,setup_slack_ns,0.004791
+cma_top,synth_cells,6967
+cma_top,timed_endpoints,8501
+cma_top,wire_length_um,236141
 cma_top_1200,bench_load_cycles,1024
 cma_top_1200,bench_macs_per_lane,2
 cma_top_1200,bench_pass_cycles,14996

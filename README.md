@@ -14,6 +14,79 @@ The routed layouts are in `runs/` (`cma_lane_route.png`, `cma_update_route.png`,
 `cma_top_route.png`), with the floorplan maps of the closed top and of the top
 with the ECO'd lanes (`cma_top_map.png`, `cma_top_eco_map.png`).
 
+## The five-bit restart count
+
+RESTART_COUNT is held in five bits from the sequencer to the register, so
+after a stop at RESTART_LIMIT 15 it reads 16, as the specification's Counts
+and reported figures section asks. The bench's `test_edges` ends with the
+case `restart_count_16`, which fails on the four-bit count and passes on
+this one (run record `restart-count-1`). The stop decision is unchanged.
+
+The change is in the top's own logic, so every top built from this RTL was
+laid out again from synthesis: `cma_top`, `cma_top_eco` (the same top
+database, streamed with the ECO'd lane) and the 1.2 GHz grade's
+`cma_top_1200` (run records `signoff-8` and `grade-2`). The partitions were
+built again from unchanged RTL and flow files, and their sign-off runs
+reproduce every figure that `runs/signoff.csv` records for them. At the top
+the timing ECO now places its moving cells without padding, because with
+padding the legalizer stopped on signal 11 in the new top's first round.
+
+| Configuration | Sign-off run (signoff-8, grade-2) |
+|---|---|
+| `cma_lane` | PASS, 28 checks |
+| `cma_update` | PASS, 28; on the patched sources PASS, 28 |
+| `cma_top` | FAIL: 28 passed, failed: clocks (port skew of `clk` at SS, TT and FF) |
+| `cma_lane_eco` | PASS, 28 |
+| `cma_top_eco` | not run on this layout yet |
+| `cma_lane_1200` | PASS, 27 |
+| `cma_update_1200` | PASS, 27 |
+| `cma_top_1200` | timing checks only (`--only timing`): failed clocks, on the same port skew; slack passed but for the pending row that no longer fails (+0.3 ps at SS) |
+
+No top is signed off. Every check of `cma_top` passes but `clocks`: two of
+its 129 `clk` port registers, `u_capture.smp_valid_q_reg` the worst, are
+clocked 68.2 ps after the registers' mean at SS (55.2 ps at TT, 48.2 ps at
+FF), against 5% of the period (47.2 ps). Their leaf buffer,
+`clkbuf_leaf_4_clk_regs` at the west edge, is fed through a repeater that
+the resizer put into the register tree (`net1346_repeater_0`), and the
+flow's own clock reports show the skew from the clock stage on (70.9 ps at
+SS after the tree). The grade's top has the same leaf and fails the same
+item against 41.7 ps.
+Setup at SS is +4.8 ps (`eq_rdata[4]`), hold at FF +11.4 ps, IR drop
+1.59% VDD and 1.57% VSS, and flat timing passes at SS and FF in both modes
+(func SS +4.8 / +13.6 ps, func FF +101.1 / +6.9 ps).
+
+What stays open:
+
+- The `clk` port registers of the sample capture unit are clocked up to
+  68.2 ps after the mean at SS on every top, against 47.2 ps (41.7 ps in the
+  grade), because their leaf stands behind a repeater in the register tree.
+  The flow reports the skew after its clock stage but does not stop on it.
+  The fix belongs in the clock stage (or the timing ECO), which must keep
+  such repeaters out of the port registers' branches, and then every top
+  has to be laid out and signed off again.
+- `cma_top_eco` has no sign-off run on the new layout yet, and
+  `cma_top_1200` only the timing checks.
+- `make eco` fails its case check on `restart_count_16.txt`: the patched
+  generator writes "error rounded" in its summary, and the locked test
+  patch carries no version of the file. Its beats and expected words are
+  the same (run record `restart-count-1`).
+- The top's sinks spread over 153.2 ps at SS, because the restitched scan
+  chains and the 80 ps clock-path limit added repeaters to its register tree.
+- The flow picks the port delays' reference register over SS and FF together
+  and sign-off over one corner a session, which leaves the flow 1.4 ps
+  pessimistic in setup and 0.6 ps in hold on the top's ports. The stages
+  before the timing ECO still read the constraints before any parasitics.
+- The aimed reset of `reset_pass` holds at two MACs only. The spacing
+  assertion is not checked at eight MACs, and the two lane-word assertions
+  are absent where the update partition is a netlist or a mutant.
+- Every figure through an SRAM is an estimate, because the SRAMs have only a
+  typical view.
+- The lane's closed database holds 20 wires joined on their own pins, which
+  its ECO routed beside without a stop. The ECO'd lane's database file is not
+  repeatable byte for byte, though its content is (run record `eco-2`).
+- A top's sign-off run peaks at about 31 GB, so the two tops run one after
+  the other.
+
 ## The 1.2 GHz grade
 
 A second speed grade of the same engine, closed at 1.2 GHz (833 ps) at SS
@@ -24,9 +97,9 @@ patches stand in for `rtl`, `tb`, `model` and `tests`, `flow/LEVEL` holds
 the grade's files from `flow/1200/` over the released ones, and `build` is
 the grade's own. Its configurations are `cma_lane_1200`, `cma_update_1200`
 and `cma_top_1200`, each with its locked limits file; they run only in that
-tree. Release 1.0.1 below is unchanged: its synthesized netlists are
-byte-identical to those of `15c82f5`, and no stage of its build would run
-again (run record `grade-1`).
+tree, and its build leaves the released build alone (run record
+`grade-1`). Its top was laid out a second time with the five-bit restart
+count (run record `grade-2`).
 
 What the grade changes against release 1.0.1, each with its reason in the
 specification and run record `grade-1`:
@@ -83,13 +156,13 @@ on the SPEF, reads 0.6 to 0.7 ps below sign-off (`scripts/flow_timing.tcl`).
 
 What stays open on the grade:
 
-- The top misses setup at SS by 4.6 ps on seven `eq_rdata` inputs. On the
-  final layout their capture registers arrive 3.8 to 0.3 ps before the
-  registers' mean, not the 11 to 12 ps after that the clock stage set on
-  its estimates (the mean fell 52 ps to extraction), and seven hold buffers
-  (148 ps at SS) stand on the worst one. G1's offset has to be set again on
-  extracted parasitics in the ECO, with the hold buffers trimmed to 15 ps
-  there (run record `grade-1`).
+- The second top (run record `grade-2`) fails the `clk` port skew on the
+  capture unit's leaf, as the released tops do, and its full sign-off run
+  was not made. Its timing checks read setup +0.3 ps at SS and hold
+  +10.0 ps at FF, so the `eq_rdata` setup miss of the first pass is gone,
+  while the flow still reads -3.9 ps on nine `eq_rdata` endpoints. G1's
+  offset is still set on the clock stage's estimates, not on extracted
+  parasitics.
 - The `scan_in` wires into lane 0 left 246 um unbuffered at global route
   (-44 ps there); the ECO closed them, and a trial shows that
   `repair_design -max_wire_length 100` closes them before routing.
@@ -156,33 +229,16 @@ inputs changed and ran every sign-off run and own check again.
 | `cma_lane_eco` | PASS, 28 | PASS, 29 |
 | `cma_top_eco` | PASS, 29 | PASS, 30 checks |
 
-The lock was compared in the frozen runs, and nothing of release 1.0.1 is
-pending (`signoff/pending` holds only the 1.2 GHz grade's row). Flat timing across both levels passes on both
+The lock was compared in the frozen runs, and nothing of release 1.0.1 was
+pending. Flat timing across both levels passes on both
 designs at SS and FF in both modes, as do the scan shift through every
 chain, the four-state reset run, the tap latency check and the clock slew
 check, and `scripts/make_signoff.sh` counts 64 steps passed and none failed.
 The release run of every configuration passes, and release 1.0.1 is
 complete.
 
-What stays open:
-
-- The top's sinks spread over 131.2 ps at SS, because the restitched scan
-  chains and the 80 ps clock-path limit added repeaters to its register tree.
-  Its insertion and spread were not part of this release.
-- The flow picks the port delays' reference register over SS and FF together
-  and sign-off over one corner a session, which leaves the flow 1.4 ps
-  pessimistic in setup and 0.6 ps in hold on the top's ports. The stages
-  before the timing ECO still read the constraints before any parasitics.
-- The aimed reset of `reset_pass` holds at two MACs only. The spacing
-  assertion is not checked at eight MACs, and the two lane-word assertions
-  are absent where the update partition is a netlist or a mutant.
-- Every figure through an SRAM is an estimate, because the SRAMs have only a
-  typical view.
-- The lane's closed database holds 20 wires joined on their own pins, which
-  its ECO routed beside without a stop. The ECO'd lane's database file is not
-  repeatable byte for byte, though its content is (run record `eco-2`).
-- A top's sign-off run peaks at about 31 GB, so the two tops run one after
-  the other.
+What stayed open at this release is listed, as it stands now, under The
+five-bit restart count above.
 
 ## Release 1.0
 
@@ -226,9 +282,13 @@ fallback. The others stand in the list above.
 
 ## Targets and measured figures
 
-Figures come from the sign-off runs of run record `signoff-7`, one `make
-signoff` on a clean clone (commit `6c32032`, with the restarts listed in that
-record), recorded in `runs/signoff.csv`, unless another run is named. The
+The figures of this table are those of release 1.0.1's layouts. The tops
+laid out with the five-bit restart count are described under The five-bit
+restart count above, and their figures are in run record `signoff-8`; the
+partitions' figures are the same. Figures come from the sign-off runs of
+run record `signoff-7`, one `make signoff` on a clean clone (commit `6c32032`, with the restarts listed in that
+record), unless another run is named. `runs/signoff.csv` holds signoff-8's
+figures of `cma_top`, which replaced these. The
 release runs are those of signoff-7. The
 ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
 top with it (`cma_top_eco`); the update partition is the same in both. Every
@@ -303,6 +363,11 @@ and core from the frozen netlist: lane 125.550 x 83.700 um (core 122.850 x
 81.000), update partition 58.590 x 58.590 um (core 55.890 x 55.890), top
 537.840 x 268.920 um (core 532.440 x 263.520). From here on an RTL change
 needs a reason from a report, a review or a failing test.
+
+One change has been made since, on a failing bench case: RESTART_COUNT is
+held in five bits, so it reads 16 after a stop at RESTART_LIMIT 15 (commit
+`344ed06`, run record `restart-count-1`). It changes only the top's own
+logic (sequencer and register file), and the partitions' RTL is as frozen.
 
 ## Using it
 
