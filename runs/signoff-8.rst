@@ -100,18 +100,27 @@ The one failure::
 
 The register's leaf buffer ``clkbuf_leaf_4_clk_regs`` (BUFx12, at x = 29 um
 on the west edge) is driven by ``net1346_repeater_0``, a BUFx12f that the
-resizer put into the register tree 28 um east of it. The extra stage makes
-the capture unit's leaf the latest one that holds port registers. The flow
+resizer put into the register tree 28 um east of it, which makes the
+capture unit's leaf the latest one that holds port registers. The flow
 saw it at every stage from the clock tree on and did not stop::
 
     4_cts_clock.txt   ss port skew  70.9 ps against the mean (222 port registers, worst u_capture.smp_valid_q_reg)
     6_final_clock.txt ss port skew  68.2 ps against the mean (222 port registers, worst u_capture.smp_valid_q_reg)
 
-Release 1.0.1's top held its port registers within 23.5 ps. The fix, which
-was not made, is to keep such repeaters out of the port registers' branches
-in the clock stage, or to move the two registers to a leaf near the mean in
-the ECO, and then to lay out and sign off every top again. The row stands in
-``signoff/pending`` for the three tops.
+The branch that reaches the west edge leaves the register tree at
+``clkbuf_2_1_0_clk_regs`` and runs through six buffers that the resizer
+put in for wire length and slew (``max_length1347``, three
+``net1347_repeater*``, ``wire1346``, ``net1346_repeater_0``) before the leaf.
+A trial on the final database, with placement estimates for both readings,
+moved the leaf's input ahead of ``net1346_repeater_0``: the port skew at SS
+fell only from 80.3 to 70.4 ps, and the leaf's input edge rose to 101.2 ps
+against the 80 ps limit, so that is no fix. Release 1.0.1's top held its
+port registers within 23.5 ps. The fix, which was not made, belongs in the
+clock stage: a branch of its own for the capture unit's port registers at
+the west edge, balanced to the mean, like the grade's graded leaf buffers
+for the ``eq_rdata`` and ``smp_data`` groups. Every top must then be laid
+out and signed off again. The row stands in ``signoff/pending`` for the
+three tops.
 
 ============================ ==================== ====================
 Figure (sign-off)            signoff-7            signoff-8

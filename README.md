@@ -59,11 +59,13 @@ What stays open:
 
 - The `clk` port registers of the sample capture unit are clocked up to
   68.2 ps after the mean at SS on every top, against 47.2 ps (41.7 ps in the
-  grade), because their leaf stands behind a repeater in the register tree.
+  grade), because their leaf stands behind six repair buffers on the register
+  tree's long branch to the west edge.
   The flow reports the skew after its clock stage but does not stop on it.
-  The fix belongs in the clock stage (or the timing ECO), which must keep
-  such repeaters out of the port registers' branches, and then every top
-  has to be laid out and signed off again.
+  Bypassing the last repeater is no fix (a trial gained 10 ps and broke the
+  80 ps edge limit). The fix belongs in the clock stage, with a branch of
+  its own for those registers, and then every top has to be laid out and
+  signed off again (run record `signoff-8`).
 - `cma_top_eco` has no sign-off run on the new layout yet, and
   `cma_top_1200` only the timing checks.
 - `make eco` fails its case check on `restart_count_16.txt`: the patched
