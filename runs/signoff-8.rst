@@ -141,5 +141,17 @@ shift through all 16 chains of 1,051 stages, the floorplan, layer and SLVT
 checks, the four-state reset run, the tap latency check and the faulty
 inputs of the layout checks passed, on both designs where they apply.
 
-The ECO'd top's run (``cma_top_eco``) had not ended when this record was
-written, and its result is not in it.
+The ECO'd top's run, in ``build/eco/root``, fails on the same item with
+the same figures, since its own database is the frozen top's::
+
+    SIGNOFF FAIL cma_top_eco (not signed off): 28 passed; failed: clocks; not applicable: lock, antenna, rebuilt, faults, record
+
+Flat timing of the ECO'd design passes too (func SS +4.8 / +13.6 ps, func
+FF +101.1 / +6.5 ps, shift SS +4,666.4 / +13.6 ps, shift FF +4,775.0 /
++6.5 ps), and the clock slew check passes at every corner and mode of both
+tops (69.8 ps worst, at ``spine_tap_u_lane0/A`` at SS). Each step of
+``scripts/make_signoff.sh`` was run by hand, one at a time or a few side by
+side, not by ``make signoff``, and the script's count reads::
+
+    failed: signoff_cma_top signoff_cma_top_eco
+    62 passed, 2 failed

@@ -82,20 +82,20 @@ cma_top_1200,wire_length_um,235296
 cma_top_eco,bench_load_cycles,1024
 cma_top_eco,bench_macs_per_lane,2
 cma_top_eco,bench_pass_cycles,14996
-cma_top_eco,cell_area_um2,1815.81
+cma_top_eco,cell_area_um2,1803.98
 cma_top_eco,core_area_um2,140309
 cma_top_eco,die_area_um2,144636
 cma_top_eco,excepted_endpoints,204
 cma_top_eco,exceptions,8
-cma_top_eco,hold_slack_ns,0.015801
+cma_top_eco,hold_slack_ns,0.011353
 cma_top_eco,max_delays_ns,10.943
 cma_top_eco,pass_cycles_over_mac_cycles,-364
 cma_top_eco,period_ns,0.943
-cma_top_eco,power_mw,100.634
-cma_top_eco,setup_slack_ns,0.021366
-cma_top_eco,synth_cells,7016
-cma_top_eco,timed_endpoints,8497
-cma_top_eco,wire_length_um,235629
+cma_top_eco,power_mw,100.658
+cma_top_eco,setup_slack_ns,0.004791
+cma_top_eco,synth_cells,6967
+cma_top_eco,timed_endpoints,8501
+cma_top_eco,wire_length_um,236141
 cma_update,bench_load_cycles,1024
 cma_update,bench_macs_per_lane,2
 cma_update,bench_pass_cycles,14996

@@ -37,12 +37,13 @@ padding the legalizer stopped on signal 11 in the new top's first round.
 | `cma_update` | PASS, 28; on the patched sources PASS, 28 |
 | `cma_top` | FAIL: 28 passed, failed: clocks (port skew of `clk` at SS, TT and FF) |
 | `cma_lane_eco` | PASS, 28 |
-| `cma_top_eco` | not run on this layout yet |
+| `cma_top_eco` | FAIL: 28 passed, failed: clocks (the same port skew, the same top database) |
 | `cma_lane_1200` | PASS, 27 |
 | `cma_update_1200` | PASS, 27 |
 | `cma_top_1200` | timing checks only (`--only timing`): failed clocks, on the same port skew; slack passed but for the pending row that no longer fails (+0.3 ps at SS) |
 
-No top is signed off. Every check of `cma_top` passes but `clocks`: two of
+No top is signed off. Every check of `cma_top` and `cma_top_eco` passes but
+`clocks`: two of
 its 129 `clk` port registers, `u_capture.smp_valid_q_reg` the worst, are
 clocked 68.2 ps after the registers' mean at SS (55.2 ps at TT, 48.2 ps at
 FF), against 5% of the period (47.2 ps). Their leaf buffer,
@@ -53,7 +54,8 @@ SS after the tree). The grade's top has the same leaf and fails the same
 item against 41.7 ps.
 Setup at SS is +4.8 ps (`eq_rdata[4]`), hold at FF +11.4 ps, IR drop
 1.59% VDD and 1.57% VSS, and flat timing passes at SS and FF in both modes
-(func SS +4.8 / +13.6 ps, func FF +101.1 / +6.9 ps).
+(func SS +4.8 / +13.6 ps, func FF +101.1 / +6.9 ps). `scripts/make_signoff.sh`
+counts 62 of its 64 steps passed, the two top sign-off runs failing.
 
 What stays open:
 
@@ -66,8 +68,8 @@ What stays open:
   80 ps edge limit). The fix belongs in the clock stage, with a branch of
   its own for those registers, and then every top has to be laid out and
   signed off again (run record `signoff-8`).
-- `cma_top_eco` has no sign-off run on the new layout yet, and
-  `cma_top_1200` only the timing checks.
+- `cma_top_1200` has had only the timing checks on its new layout, since
+  two top runs side by side do not fit in memory.
 - `make eco` fails its case check on `restart_count_16.txt`: the patched
   generator writes "error rounded" in its summary, and the locked test
   patch carries no version of the file. Its beats and expected words are
