@@ -7,6 +7,12 @@
 # the tree builder gives the unit a tree of its own. The clock spine then
 # feeds that root by a repeated run from the clk port and delays it until
 # the unit's registers meet the others' mean.
+#
+# The capture unit, on the west edge where the smp_* ports arrive, is the
+# register tree's other far end: hung on that tree, two of its port
+# registers came 68 ps after the mean at SS, behind a long branch and six
+# repair buffers. It gets a tree of its own as well.
+lappend clock_units u_capture
 
 set clock_unit_roots {}
 set clk_net [[$block findBTerm clk] getNet]
