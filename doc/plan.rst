@@ -390,6 +390,15 @@ lane).  The top's ``clk`` and ``axi_clk`` trees are then delayed at their
 heads by BUFx4 stages until the mean arrival of their registers meets that
 of the partitions' port registers within half a stage (12 ps) at SS.
 
+Two units lie at the far ends of the register tree: the equalizer port unit
+in the north-east corner and the capture unit on the west edge, where the
+``smp_*`` ports arrive.  Hung on the register tree, their port registers
+came 92 ps (``eq_valid``) and 68 ps (``smp_valid``) after the mean arrival
+at SS, against the 47 ps that sign-off allows.  Each gets a tree of its own
+instead: a root buffer at the centre of the unit's clock pins, fed from the
+``clk`` port by a run of the spine along the south edge, and delayed at that
+root until the unit's mean arrival meets the registers' mean.
+
 Every pin of a clock tree is held to a transition of 80 ps, at every level
 and in both modes (``set_max_transition -clock_path``).  The figure comes
 from the tree's buffers at SS.  A BUFx12 driving a leaf load of 23 fF takes
@@ -414,9 +423,8 @@ The spine plan holds the registers on both sides of a partition pin within
 30 ps, and the top's port registers within 30 ps of its mean arrival.  It
 does not bound the spread over all of the top's own registers.  On top-6
 that spread was 78.2 ps at SS (flow report of the final layout), and with
-the repeaters of the current tree it is 131.2 ps on the final layout of run
-record signoff-6 (156.8 ps at its clock stage), with the port registers
-within 23.5 ps.
+the repeaters of the current tree it is 132.1 ps on the final layout of run
+record signoff-9, with the port registers within 19.8 ps.
 The spread is limited by the top's registers lying scattered over 537 um
 of channels.  The builder balances each tree on its own estimates, and the
 spine can only delay a tree at its head, so registers on short branches

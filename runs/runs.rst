@@ -110,4 +110,15 @@ signoff-8 cma_top    final     +1.1   0        +11.4 --       0     --         s
 signoff-8 cma_top    sign-off  +4.8   0        +11.4 --       0     1,804      signoff-8
 grade-2   cma_top    final     -3.9   -16.2    +10.0 --       0     --         grade-2
 grade-2   cma_top    timing    +0.3   0        +10.0 --       --    --         grade-2
+signoff-9 cma_top    cts       +24.3  0        +9.1  --       --    --         signoff-9
+signoff-9 cma_top    grt       -6.6   -21.1    +23.2 0        --    --         signoff-9
+signoff-9 cma_top    eco 1     +20.4  0        +13.2 --       0     --         signoff-9
+signoff-9 cma_top    final     +20.4  0        +13.5 --       0     --         signoff-9
+signoff-9 cma_top    sign-off  +20.9  0        +13.5 --       0     1,817      signoff-9
+grade-3   cma_top    cts       -4.8   -27.1    +9.0  --       --    --         grade-3
+grade-3   cma_top    grt       -7.3   -31.1    +22.8 0        --    --         grade-3
+grade-3   cma_top    eco 1     -3.4   --       +13.0 --       0     --         grade-3
+grade-3   cma_top    eco 2     -3.0   -3.0     +15.8 --       0     --         grade-3
+grade-3   cma_top    final     -3.0   -3.0     +15.8 --       0     --         grade-3
+grade-3   cma_top    sign-off  -2.9   -2.9     +15.8 --       0     1,826      grade-3
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

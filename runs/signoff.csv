@@ -48,54 +48,54 @@ cma_lane_eco,wire_length_um,136310
 cma_top,bench_load_cycles,1024
 cma_top,bench_macs_per_lane,2
 cma_top,bench_pass_cycles,14996
-cma_top,cell_area_um2,1803.98
+cma_top,cell_area_um2,1816.52
 cma_top,core_area_um2,140309
 cma_top,die_area_um2,144636
 cma_top,excepted_endpoints,204
 cma_top,exceptions,8
-cma_top,hold_slack_ns,0.011353
+cma_top,hold_slack_ns,0.012211
 cma_top,max_delays_ns,10.943
 cma_top,pass_cycles_over_mac_cycles,-364
 cma_top,period_ns,0.943
-cma_top,power_mw,100.635
-cma_top,setup_slack_ns,0.004791
+cma_top,power_mw,100.713
+cma_top,setup_slack_ns,0.02088
 cma_top,synth_cells,6967
 cma_top,timed_endpoints,8501
-cma_top,wire_length_um,236141
+cma_top,wire_length_um,235890
 cma_top_1200,bench_load_cycles,1024
 cma_top_1200,bench_macs_per_lane,2
 cma_top_1200,bench_pass_cycles,14996
-cma_top_1200,cell_area_um2,1795.73
+cma_top_1200,cell_area_um2,1825.63
 cma_top_1200,core_area_um2,140309
 cma_top_1200,die_area_um2,144636
 cma_top_1200,excepted_endpoints,204
 cma_top_1200,exceptions,8
-cma_top_1200,hold_slack_ns,0.013339
+cma_top_1200,hold_slack_ns,0.015811
 cma_top_1200,max_delays_ns,10.833
 cma_top_1200,pass_cycles_over_mac_cycles,-364
 cma_top_1200,period_ns,0.833
-cma_top_1200,power_mw,114.394
-cma_top_1200,setup_slack_ns,-0.004617
-cma_top_1200,synth_cells,7016
-cma_top_1200,timed_endpoints,8497
-cma_top_1200,wire_length_um,235296
+cma_top_1200,power_mw,114.545
+cma_top_1200,setup_slack_ns,-0.002941
+cma_top_1200,synth_cells,6967
+cma_top_1200,timed_endpoints,8501
+cma_top_1200,wire_length_um,235543
 cma_top_eco,bench_load_cycles,1024
 cma_top_eco,bench_macs_per_lane,2
 cma_top_eco,bench_pass_cycles,14996
-cma_top_eco,cell_area_um2,1803.98
+cma_top_eco,cell_area_um2,1816.52
 cma_top_eco,core_area_um2,140309
 cma_top_eco,die_area_um2,144636
 cma_top_eco,excepted_endpoints,204
 cma_top_eco,exceptions,8
-cma_top_eco,hold_slack_ns,0.011353
+cma_top_eco,hold_slack_ns,0.012211
 cma_top_eco,max_delays_ns,10.943
 cma_top_eco,pass_cycles_over_mac_cycles,-364
 cma_top_eco,period_ns,0.943
-cma_top_eco,power_mw,100.658
-cma_top_eco,setup_slack_ns,0.004791
+cma_top_eco,power_mw,100.736
+cma_top_eco,setup_slack_ns,0.02088
 cma_top_eco,synth_cells,6967
 cma_top_eco,timed_endpoints,8501
-cma_top_eco,wire_length_um,236141
+cma_top_eco,wire_length_um,235890
 cma_update,bench_load_cycles,1024
 cma_update,bench_macs_per_lane,2
 cma_update,bench_pass_cycles,14996

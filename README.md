@@ -21,65 +21,58 @@ after a stop at RESTART_LIMIT 15 it reads 16, as the specification's Counts
 and reported figures section asks. The bench's `test_edges` ends with the
 case `restart_count_16`, which fails on the four-bit count and passes on
 this one (run record `restart-count-1`). The stop decision is unchanged.
+`make eco` regenerates every case of the late change, `restart_count_16`
+among them, and ends with ECO BENCH PASS.
 
-The change is in the top's own logic, so every top built from this RTL was
-laid out again from synthesis: `cma_top`, `cma_top_eco` (the same top
-database, streamed with the ECO'd lane) and the 1.2 GHz grade's
-`cma_top_1200` (run records `signoff-8` and `grade-2`). The partitions were
-built again from unchanged RTL and flow files, and their sign-off runs
-reproduce every figure that `runs/signoff.csv` records for them. At the top
-the timing ECO now places its moving cells without padding, because with
-padding the legalizer stopped on signal 11 in the new top's first round.
+The change is in the top's own logic, so every top built from this RTL is
+laid out again: `cma_top`, `cma_top_eco` (the same top database, streamed
+with the ECO'd lane) and the 1.2 GHz grade's `cma_top_1200`. The
+partitions were built again from unchanged RTL and flow files, and their
+sign-off runs reproduce every figure that `runs/signoff.csv` records for
+them (run records `signoff-8`, `grade-2`). At the top the clock stage gives
+the capture unit on the west edge a clock tree of its own, fed from the
+`clk` port by a run of the spine, as the equalizer port unit at the other
+end of the register tree has (the specification, Clocks and modes), and the timing ECO
+places its moving cells without padding. The tops' layouts and sign-off
+runs are those of run records `signoff-9` and `grade-3`.
 
-| Configuration | Sign-off run (signoff-8, grade-2) |
+| Configuration | Sign-off run |
 |---|---|
-| `cma_lane` | PASS, 28 checks |
-| `cma_update` | PASS, 28; on the patched sources PASS, 28 |
-| `cma_top` | FAIL: 28 passed, failed: clocks (port skew of `clk` at SS, TT and FF) |
-| `cma_lane_eco` | PASS, 28 |
-| `cma_top_eco` | FAIL: 28 passed, failed: clocks (the same port skew, the same top database) |
-| `cma_lane_1200` | PASS, 27 |
-| `cma_update_1200` | PASS, 27 |
-| `cma_top_1200` | timing checks only (`--only timing`): failed clocks, on the same port skew; slack passed but for the pending row that no longer fails (+0.3 ps at SS) |
+| `cma_lane` | PASS, 28 checks (signoff-8) |
+| `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-8) |
+| `cma_top` | PASS, 29 (signoff-9) |
+| `cma_lane_eco` | PASS, 28 (signoff-8) |
+| `cma_top_eco` | PASS, 29 (signoff-9) |
+| `cma_lane_1200` | PASS, 27 (grade-2) |
+| `cma_update_1200` | PASS, 27 (grade-2) |
+| `cma_top_1200` | FAIL: 27 passed, failed: slack (setup -2.9 ps at SS on one endpoint) (grade-3) |
 
-No top is signed off. Every check of `cma_top` and `cma_top_eco` passes but
-`clocks`: two of
-its 129 `clk` port registers, `u_capture.smp_valid_q_reg` the worst, are
-clocked 68.2 ps after the registers' mean at SS (55.2 ps at TT, 48.2 ps at
-FF), against 5% of the period (47.2 ps). Their leaf buffer,
-`clkbuf_leaf_4_clk_regs` at the west edge, is fed through a repeater that
-the resizer put into the register tree (`net1346_repeater_0`), and the
-flow's own clock reports show the skew from the clock stage on (70.9 ps at
-SS after the tree). The grade's top has the same leaf and fails the same
-item against 41.7 ps.
-Setup at SS is +4.8 ps (`eq_rdata[4]`), hold at FF +11.4 ps, IR drop
-1.59% VDD and 1.57% VSS, and flat timing passes at SS and FF in both modes
-(func SS +4.8 / +13.6 ps, func FF +101.1 / +6.9 ps). `scripts/make_signoff.sh`
-counts 62 of its 64 steps passed, the two top sign-off runs failing.
+On `cma_top`, setup at SS is +20.9 ps (`eq_rdata[21]`), hold +13.5 ps at FF
+and +12.2 ps at SS, and the `clk` port registers lie within 19.8 ps of
+their mean arrival at SS (`u_capture.beat_data[16]_reg`, early), against
+5% of the period (47.2 ps). Flat timing passes on both designs at SS and
+FF in both modes (func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps; the
+ECO'd design +6.5 ps hold at FF), and the clock slew check at every corner
+and mode of both tops (64.2 ps worst, against 80 ps). `scripts/make_signoff.sh`
+counts 64 of its 64 steps passed.
 
 What stays open:
 
-- The `clk` port registers of the sample capture unit are clocked up to
-  68.2 ps after the mean at SS on every top, against 47.2 ps (41.7 ps in the
-  grade), because their leaf stands behind six repair buffers on the register
-  tree's long branch to the west edge.
-  The flow reports the skew after its clock stage but does not stop on it.
-  Bypassing the last repeater is no fix (a trial gained 10 ps and broke the
-  80 ps edge limit). The fix belongs in the clock stage, with a branch of
-  its own for those registers, and then every top has to be laid out and
-  signed off again (run record `signoff-8`).
-- `cma_top_1200` has had only the timing checks on its new layout, since
-  two top runs side by side do not fit in memory.
-- `make eco` fails its case check on `restart_count_16.txt`: the patched
-  generator writes "error rounded" in its summary, and the locked test
-  patch carries no version of the file. Its beats and expected words are
-  the same (run record `restart-count-1`).
-- The top's sinks spread over 153.2 ps at SS, because the restitched scan
+- `cma_top_1200` misses setup by 2.9 ps at SS on one endpoint, the input
+  `eq_rdata[20]` into `u_eq_port.eq_rdata_q[20]_reg`, through a chain of
+  seven hold buffers whose hold reads +26.8 ps at FF. The timing ECO repairs
+  setup to zero on estimates, and routing takes a few ps back (run record
+  `grade-3`). Its flat timing failed at func SS on the same endpoint; the
+  other flat runs and the clock slew check of this layout were not run.
+- The top's sinks spread over 132.1 ps at SS, because the restitched scan
   chains and the 80 ps clock-path limit added repeaters to its register tree.
+- The flow reports the port registers' skew after its clock stage and its
+  final stage but does not stop on it.
 - The flow picks the port delays' reference register over SS and FF together
-  and sign-off over one corner a session, which leaves the flow 1.4 ps
-  pessimistic in setup and 0.6 ps in hold on the top's ports. The stages
-  before the timing ECO still read the constraints before any parasitics.
+  and sign-off over one corner a session, so the two differ slightly on the
+  top's ports: the flow's final stage read setup +20.4 ps at SS against
+  sign-off's +20.9 ps (run record `signoff-9`). The stages before the timing
+  ECO still read the constraints before any parasitics.
 - The aimed reset of `reset_pass` holds at two MACs only. The spacing
   assertion is not checked at eight MACs, and the two lane-word assertions
   are absent where the update partition is a netlist or a mutant.
@@ -88,8 +81,11 @@ What stays open:
 - The lane's closed database holds 20 wires joined on their own pins, which
   its ECO routed beside without a stop. The ECO'd lane's database file is not
   repeatable byte for byte, though its content is (run record `eco-2`).
-- A top's sign-off run peaks at about 31 GB, so the two tops run one after
+- A top's sign-off run peaks at about 31 GB, so the top runs go one after
   the other.
+- `make signoff` and `make grade-1200` from a clean checkout were not run
+  end to end on these layouts; each stage and check ran on its own in the
+  working build.
 
 ## The 1.2 GHz grade
 
@@ -102,8 +98,8 @@ the grade's files from `flow/1200/` over the released ones, and `build` is
 the grade's own. Its configurations are `cma_lane_1200`, `cma_update_1200`
 and `cma_top_1200`, each with its locked limits file; they run only in that
 tree, and its build leaves the released build alone (run record
-`grade-1`). Its top was laid out a second time with the five-bit restart
-count (run record `grade-2`).
+`grade-1`). Its top was laid out again with the five-bit restart count
+and the capture unit's own clock tree (run records `grade-2`, `grade-3`).
 
 What the grade changes against release 1.0.1, each with its reason in the
 specification and run record `grade-1`:
@@ -154,19 +150,18 @@ unless a script is named.
 
 `scripts/make_signoff.sh` with `GRADE=1200` counts 35 of its 37 steps
 passed; `signoff_cma_top` and `flat_func_SS` fail on the same seven
-`eq_rdata` endpoints, which stand in `signoff/pending` with their figure.
+`eq_rdata` endpoints, which stood in `signoff/pending` with their figure
+at that pass.
 On the ten worst port endpoints the flow, with the constraints read again
 on the SPEF, reads 0.6 to 0.7 ps below sign-off (`scripts/flow_timing.tcl`).
 
 What stays open on the grade:
 
-- The second top (run record `grade-2`) fails the `clk` port skew on the
-  capture unit's leaf, as the released tops do, and its full sign-off run
-  was not made. Its timing checks read setup +0.3 ps at SS and hold
-  +10.0 ps at FF, so the `eq_rdata` setup miss of the first pass is gone,
-  while the flow still reads -3.9 ps on nine `eq_rdata` endpoints. G1's
+- The top misses setup by 2.9 ps (above, and run record `grade-3`). Its
+  `clk` port registers lie within 15.6 ps of their mean at SS, but G1's
   offset is still set on the clock stage's estimates, not on extracted
-  parasitics.
+  parasitics, and the three `eq_rdata` groups behind the compare gate
+  came 16.2 to 17.9 ps after the mean there, past G1's 15 ps.
 - The `scan_in` wires into lane 0 left 246 um unbuffered at global route
   (-44 ps there); the ECO closed them, and a trial shows that
   `repair_design -max_wire_length 100` closes them before routing.
@@ -286,14 +281,13 @@ fallback. The others stand in the list above.
 
 ## Targets and measured figures
 
-The figures of this table are those of release 1.0.1's layouts. The tops
-laid out with the five-bit restart count are described under The five-bit
-restart count above, and their figures are in run record `signoff-8`; the
-partitions' figures are the same. Figures come from the sign-off runs of
-run record `signoff-7`, one `make signoff` on a clean clone (commit `6c32032`, with the restarts listed in that
-record), unless another run is named. `runs/signoff.csv` holds signoff-8's
-figures of `cma_top`, which replaced these. The
-release runs are those of signoff-7. The
+The partitions' figures are those of release 1.0.1's layouts, from the
+sign-off runs of run record `signoff-7`, one `make signoff` on a clean clone
+(commit `6c32032`, with the restarts listed in that record); their runs of
+`signoff-8` reproduce them. The tops' figures are those of their layouts
+with the five-bit restart count, from the sign-off runs of run record
+`signoff-9`, and `runs/signoff.csv` holds them. A figure from another run
+names it. The
 ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
 top with it (`cma_top_eco`); the update partition is the same in both. Every
 timing figure that involves an SRAM is an estimate, because the SRAMs have
@@ -301,25 +295,25 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30 checks) | PASS, 29 (`--release`: PASS, 30 checks) |
-| Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +21.4 ps | +21.4 ps |
-| Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +15.8 ps (+18.4 at TT, +18.0 at SS) | +15.8 ps (+18.4 at TT, +18.0 at SS) |
-| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +21.4 / +18.0 ps, func FF +107.3 / +6.9 ps, shift SS +4,641.3 / +18.0 ps, shift FF +4,762.4 / +6.9 ps | func SS +21.4 / +18.0 ps, func FF +107.3 / +6.5 ps, shift SS +4,641.3 / +18.0 ps, shift FF +4,762.4 / +6.5 ps |
-| Clock latency, skew, port registers | ports within 30 ps of the mean | 204 ps, 48.7 ps, 27.0 ps | 204 ps, 49.1 ps, 26.9 ps | 181 ps, 27.4 ps, 12.2 ps | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) | clk 514 ps at SS, sinks over 131.2 ps, ports 23.5 ps (axi_clk ports 5.6 ps) |
-| Clock-pin slew at TT | at most 60 ps | 31.1 ps | 31.1 ps | 20.0 ps | 28.6 ps | 28.6 ps |
-| Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 46.8 ps at SS | 46.2 ps at SS | 49.7 ps at SS | 68.3 ps at SS | 68.3 ps at SS |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (signoff-9; `--release` not run on this layout) | PASS, 29 (signoff-9; `--release` not run on this layout) |
+| Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +20.9 ps | +20.9 ps |
+| Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +13.5 ps (+13.7 at TT, +12.2 at SS) | +13.5 ps (+13.7 at TT, +12.2 at SS) |
+| Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.9 ps | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.5 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.5 ps |
+| Clock latency, skew, port registers | ports within 30 ps of the mean | 204 ps, 48.7 ps, 27.0 ps | 204 ps, 49.1 ps, 26.9 ps | 181 ps, 27.4 ps, 12.2 ps | clk 510 ps at SS, sinks over 132.1 ps, ports 19.8 ps (axi_clk ports 7.6 ps) | clk 510 ps at SS, sinks over 132.1 ps, ports 19.8 ps (axi_clk ports 7.6 ps) |
+| Clock-pin slew at TT | at most 60 ps | 31.1 ps | 31.1 ps | 20.0 ps | 30.6 ps | 30.6 ps |
+| Clock-path transition, every tree pin (`scripts/check_clock_slew.tcl`) | at most 80 ps at SS, TT and FF, both modes | 46.8 ps at SS | 46.2 ps at SS | 49.7 ps at SS | 64.2 ps at SS | 64.2 ps at SS |
 | Static IR drop | 1.0% a partition, 2.0% the top | 0.57% | 0.57% | 0.82% | 1.59% VDD, 1.57% VSS | 1.59% VDD, 1.57% VSS |
 | Router markers, DRC beyond stock | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Cells placed | about 120,000 in all | 30,924 | 31,072 | 10,941 | 12,713 of its own; logic cells of all levels 120,019 | 12,713 of its own; logic cells of all levels 120,607 |
+| Cells placed | about 120,000 in all | 30,924 | 31,072 | 10,941 | 12,601 of its own; logic cells of all levels 119,975 | 12,601 of its own; logic cells of all levels 120,563 |
 | Cells moved by the ECO | at most 3% of the lane's 30,844 cells (925) | | 0; 729 added, 581 removed, 0 resized, 1,806 nets rerouted | | | the top's netlist, placement, tree and pins unchanged (`frozen`) |
 | SRAMs | 12 | 2 (256x64) | 2 | 4 (64x28) | 12 in all | 12 |
-| SLVT share (`scripts/check_slvt.tcl`) | at most 32% | 8.7% | 8.8% | 7.7% | 12.2% | the top's own database |
+| SLVT share (`scripts/check_slvt.tcl`) | at most 32% | 8.7% | 8.8% | 7.7% | 6.9% | the top's own database |
 | Outline (`scripts/check_floorplan.tcl`) | lane 1.5:1 at 52%, update square at 55%, top 2:1 | 125.55 x 83.70 um, 51.7% | the same, pins unchanged (`frozen`) | 58.59 x 58.59 um, 55.5% | 537.84 x 268.92 um, channels 10.0 um | the top's own database |
 | Scan shift (`scripts/scan_shift.sh`) | 16 balanced chains a level, shifted through | 212 to 213 flops, pass | pass | 106 flops, pass | 16 chains of 1,050 to 1,051 stages through every partition, pass | pass |
 | Four-state reset (`scripts/four_state.sh`) | no unknown control output through an acquisition | | | | pass, 206,200 clk cycles | pass, 206,200 clk cycles |
 | Tap latency (`scripts/tap_latency.sh`) | 5 cycles, bank read to lane operand | | | | pass, 298,800 words | pass, 298,800 words |
 | Pass cycles, load cycles | at most 30,720 / M + 520 = 15,880, and 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 | 14,996, 1,024 |
-| Power, workload | | 19.9 mW | 19.9 mW | 17.3 mW | 100.6 mW, partitions included | 100.6 mW, partitions included |
+| Power, workload | | 19.9 mW | 19.9 mW | 17.3 mW | 100.7 mW, partitions included | 100.7 mW, partitions included |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29, 16 | 29, 16 | 28, 18 | 28, 16 | 28, 16 |
 
