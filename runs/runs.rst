@@ -121,4 +121,7 @@ grade-3   cma_top    eco 1     -3.4   --       +13.0 --       0     --         g
 grade-3   cma_top    eco 2     -3.0   -3.0     +15.8 --       0     --         grade-3
 grade-3   cma_top    final     -3.0   -3.0     +15.8 --       0     --         grade-3
 grade-3   cma_top    sign-off  -2.9   -2.9     +15.8 --       0     1,826      grade-3
+grade-4   cma_top    eco 1     +1.0   0        +12.7 --       0     --         grade-4
+grade-4   cma_top    final     +1.0   0        +12.7 --       0     --         grade-4
+grade-4   cma_top    sign-off  +1.2   0        +12.7 --       0     1,824      grade-4
 ========= ========== ========= ====== ======== ===== ======== ===== ========== =========

@@ -106,3 +106,13 @@ the faulty inputs of the layout checks passed. Each step of
 by side, not by ``make signoff``, and the script's count reads::
 
     64 passed, 0 failed
+
+The release run
+---------------
+
+The top's release run (``--release``, in ``build/signoff/cma_top_release``,
+``-j 14``, 78 minutes) passed every check, with the 19 recorded figures
+compared with ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

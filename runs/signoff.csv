@@ -65,20 +65,20 @@ cma_top,wire_length_um,235890
 cma_top_1200,bench_load_cycles,1024
 cma_top_1200,bench_macs_per_lane,2
 cma_top_1200,bench_pass_cycles,14996
-cma_top_1200,cell_area_um2,1825.63
+cma_top_1200,cell_area_um2,1823.83
 cma_top_1200,core_area_um2,140309
 cma_top_1200,die_area_um2,144636
 cma_top_1200,excepted_endpoints,204
 cma_top_1200,exceptions,8
-cma_top_1200,hold_slack_ns,0.015811
+cma_top_1200,hold_slack_ns,0.012731
 cma_top_1200,max_delays_ns,10.833
 cma_top_1200,pass_cycles_over_mac_cycles,-364
 cma_top_1200,period_ns,0.833
-cma_top_1200,power_mw,114.545
-cma_top_1200,setup_slack_ns,-0.002941
+cma_top_1200,power_mw,114.546
+cma_top_1200,setup_slack_ns,0.001172
 cma_top_1200,synth_cells,6967
 cma_top_1200,timed_endpoints,8501
-cma_top_1200,wire_length_um,235543
+cma_top_1200,wire_length_um,235642
 cma_top_eco,bench_load_cycles,1024
 cma_top_eco,bench_macs_per_lane,2
 cma_top_eco,bench_pass_cycles,14996

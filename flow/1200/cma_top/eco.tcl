@@ -17,13 +17,17 @@ puts "eco: [llength $input_port_nets] input port nets held untouched"
 
 # The setup repair removes no buffer here: with the port nets held it still
 # stopped with GRT-0703 on its first move, which the repair sequence makes a
-# buffer removal (UnbufferMove). The settings are read again once the SPEF
-# is in, so the wrapper is made once.
+# buffer removal (UnbufferMove). It repairs to a margin of 8 ps: on the
+# placement estimates of the nets that it changes, both rounds ended their
+# setup repair at +0.1 ps, and the routed, extracted result read 3.4 and
+# 3.0 ps short at SS, on the eq_rdata inputs' hold-buffer chains (run
+# record grade-3). The settings are read again once the SPEF is in, so the
+# wrapper is made once.
 if {[info commands released_repair_timing] eq ""} {
     rename repair_timing released_repair_timing
     proc repair_timing {args} {
         if {"-setup" in $args} {
-            lappend args -skip_buffer_removal
+            lappend args -skip_buffer_removal -setup_margin 8
         }
         released_repair_timing {*}$args
     }

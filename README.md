@@ -34,18 +34,18 @@ the capture unit on the west edge a clock tree of its own, fed from the
 `clk` port by a run of the spine, as the equalizer port unit at the other
 end of the register tree has (the specification, Clocks and modes), and the timing ECO
 places its moving cells without padding. The tops' layouts and sign-off
-runs are those of run records `signoff-9` and `grade-3`.
+runs are those of run records `signoff-9` and `grade-4`.
 
 | Configuration | Sign-off run |
 |---|---|
 | `cma_lane` | PASS, 28 checks (signoff-8) |
 | `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-8) |
-| `cma_top` | PASS, 29 (signoff-9) |
+| `cma_top` | PASS, 29; `--release` PASS, 30 (signoff-9) |
 | `cma_lane_eco` | PASS, 28 (signoff-8) |
 | `cma_top_eco` | PASS, 29 (signoff-9) |
 | `cma_lane_1200` | PASS, 27 (grade-2) |
 | `cma_update_1200` | PASS, 27 (grade-2) |
-| `cma_top_1200` | FAIL: 27 passed, failed: slack (setup -2.9 ps at SS on one endpoint) (grade-3) |
+| `cma_top_1200` | PASS, 28 (grade-4) |
 
 On `cma_top`, setup at SS is +20.9 ps (`eq_rdata[21]`), hold +13.5 ps at FF
 and +12.2 ps at SS, and the `clk` port registers lie within 19.8 ps of
@@ -54,16 +54,13 @@ their mean arrival at SS (`u_capture.beat_data[16]_reg`, early), against
 FF in both modes (func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps; the
 ECO'd design +6.5 ps hold at FF), and the clock slew check at every corner
 and mode of both tops (64.2 ps worst, against 80 ps). `scripts/make_signoff.sh`
-counts 64 of its 64 steps passed.
+counts 64 of its 64 steps passed. On `cma_top_1200`, setup at SS is +1.2 ps
+(`eq_rdata[20]`) and hold +12.7 ps at FF, flat timing and the clock slew
+check pass, and the script with `GRADE=1200` counts 37 of its 37 steps
+passed (run record `grade-4`).
 
 What stays open:
 
-- `cma_top_1200` misses setup by 2.9 ps at SS on one endpoint, the input
-  `eq_rdata[20]` into `u_eq_port.eq_rdata_q[20]_reg`, through a chain of
-  seven hold buffers whose hold reads +26.8 ps at FF. The timing ECO repairs
-  setup to zero on estimates, and routing takes a few ps back (run record
-  `grade-3`). Its flat timing failed at func SS on the same endpoint; the
-  other flat runs and the clock slew check of this layout were not run.
 - The top's sinks spread over 132.1 ps at SS, because the restitched scan
   chains and the 80 ps clock-path limit added repeaters to its register tree.
 - The flow reports the port registers' skew after its clock stage and its
@@ -99,7 +96,8 @@ the grade's own. Its configurations are `cma_lane_1200`, `cma_update_1200`
 and `cma_top_1200`, each with its locked limits file; they run only in that
 tree, and its build leaves the released build alone (run record
 `grade-1`). Its top was laid out again with the five-bit restart count
-and the capture unit's own clock tree (run records `grade-2`, `grade-3`).
+and the capture unit's own clock tree, and is signed off (run records
+`grade-2` to `grade-4`).
 
 What the grade changes against release 1.0.1, each with its reason in the
 specification and run record `grade-1`:
@@ -119,7 +117,9 @@ specification and run record `grade-1`:
   after the mean at SS (G1) and listed under `[[timing.offset]]`; at global
   route their hold is repaired to the ECO's 15 ps and no further.
 - Both partitions take the timing ECO too; it repaired the update
-  partition's one 1.7 ps setup miss on an output port.
+  partition's one 1.7 ps setup miss on an output port. At the top the ECO
+  repairs setup to a margin of 8 ps, because routing took 3 to 7 ps back
+  from repairs made to zero on estimates (run records `grade-3`, `grade-4`).
 
 ### First full pass (run record `grade-1`)
 
@@ -157,11 +157,12 @@ on the SPEF, reads 0.6 to 0.7 ps below sign-off (`scripts/flow_timing.tcl`).
 
 What stays open on the grade:
 
-- The top misses setup by 2.9 ps (above, and run record `grade-3`). Its
-  `clk` port registers lie within 15.6 ps of their mean at SS, but G1's
-  offset is still set on the clock stage's estimates, not on extracted
-  parasitics, and the three `eq_rdata` groups behind the compare gate
-  came 16.2 to 17.9 ps after the mean there, past G1's 15 ps.
+- The top's setup margin is +1.2 ps at SS, on the `eq_rdata[20]` input's
+  hold-buffer chain. Its `clk` port registers lie within 15.7 ps of their
+  mean at SS, but G1's offset is still set on the clock stage's estimates,
+  not on extracted parasitics, and the three `eq_rdata` groups behind the
+  compare gate came 16.2 to 17.9 ps after the mean there, past G1's 15 ps
+  (run record `grade-3`).
 - The `scan_in` wires into lane 0 left 246 um unbuffered at global route
   (-44 ps there); the ECO closed them, and a trial shows that
   `repair_design -max_wire_length 100` closes them before routing.
@@ -295,7 +296,7 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (signoff-9; `--release` not run on this layout) | PASS, 29 (signoff-9; `--release` not run on this layout) |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) | PASS, 29 (signoff-9; `--release` not run on this layout) |
 | Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +20.9 ps | +20.9 ps |
 | Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +13.5 ps (+13.7 at TT, +12.2 at SS) | +13.5 ps (+13.7 at TT, +12.2 at SS) |
 | Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.9 ps | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.5 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.5 ps |
