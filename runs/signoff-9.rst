@@ -110,9 +110,15 @@ by side, not by ``make signoff``, and the script's count reads::
 The release run
 ---------------
 
-The top's release run (``--release``, in ``build/signoff/cma_top_release``,
-``-j 14``, 78 minutes) passed every check, with the 19 recorded figures
-compared with ``runs/signoff.csv``::
+The release runs of both tops (``--release``, each in a folder of its own,
+``-j 14``, alone on the machine, 78 minutes each) passed every check, with
+the 19 recorded figures compared with ``runs/signoff.csv``::
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS cma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cma_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The ECO'd top's recorded run above was made before the late change's test
+patch gained its hunk for the summary of ``restart_count_16``. Its release
+run was made on the patched tree with that hunk.

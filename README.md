@@ -42,7 +42,7 @@ runs are those of run records `signoff-9` and `grade-4`.
 | `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-8) |
 | `cma_top` | PASS, 29; `--release` PASS, 30 (signoff-9) |
 | `cma_lane_eco` | PASS, 28 (signoff-8) |
-| `cma_top_eco` | PASS, 29 (signoff-9) |
+| `cma_top_eco` | PASS, 29; `--release` PASS, 30 (signoff-9) |
 | `cma_lane_1200` | PASS, 27 (grade-2) |
 | `cma_update_1200` | PASS, 27 (grade-2) |
 | `cma_top_1200` | PASS, 28 (grade-4) |
@@ -296,7 +296,7 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) | PASS, 29 (signoff-9; `--release` not run on this layout) |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) |
 | Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +20.9 ps | +20.9 ps |
 | Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +13.5 ps (+13.7 at TT, +12.2 at SS) | +13.5 ps (+13.7 at TT, +12.2 at SS) |
 | Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.9 ps | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.5 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.5 ps |
