@@ -424,7 +424,7 @@ The spine plan holds the registers on both sides of a partition pin within
 does not bound the spread over all of the top's own registers.  On top-6
 that spread was 78.2 ps at SS (flow report of the final layout), and with
 the repeaters of the current tree it is 132.1 ps on the final layout of run
-record signoff-9, with the port registers within 19.8 ps.
+record signoff-10, with the port registers within 19.8 ps.
 The spread is limited by the top's registers lying scattered over 537 um
 of channels.  The builder balances each tree on its own estimates, and the
 spine can only delay a tree at its head, so registers on short branches

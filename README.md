@@ -27,22 +27,28 @@ among them, and ends with ECO BENCH PASS.
 The change is in the top's own logic, so every top built from this RTL is
 laid out again: `cma_top`, `cma_top_eco` (the same top database, streamed
 with the ECO'd lane) and the 1.2 GHz grade's `cma_top_1200`. The
-partitions were built again from unchanged RTL and flow files, and their
-sign-off runs reproduce every figure that `runs/signoff.csv` records for
-them (run records `signoff-8`, `grade-2`). At the top the clock stage gives
+partitions' RTL and flow files are unchanged. At the top the clock stage gives
 the capture unit on the west edge a clock tree of its own, fed from the
 `clk` port by a run of the spine, as the equalizer port unit at the other
 end of the register tree has (the specification, Clocks and modes), and the timing ECO
-places its moving cells without padding. The tops' layouts and sign-off
-runs are those of run records `signoff-9` and `grade-4`.
+places its moving cells without padding.
+
+The released design is signed off by one `make signoff` on a clean
+checkout of commit `c14181d` with an empty build folder (run record
+`signoff-10`): it built every level to GDS, made the late change's ECO on
+the closed lane, and ran `signoff` on the five configurations and the
+project's own checks on both designs. Every figure that it recorded equals
+the one in `runs/signoff.csv`, against which the release runs of run
+records `signoff-7` (the partitions) and `signoff-9` (the tops) compared
+theirs. The grade's top is that of run record `grade-4`.
 
 | Configuration | Sign-off run |
 |---|---|
-| `cma_lane` | PASS, 28 checks (signoff-8) |
-| `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-8) |
-| `cma_top` | PASS, 29; `--release` PASS, 30 (signoff-9) |
-| `cma_lane_eco` | PASS, 28 (signoff-8) |
-| `cma_top_eco` | PASS, 29; `--release` PASS, 30 (signoff-9) |
+| `cma_lane` | PASS, 28 checks (signoff-10) |
+| `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-10) |
+| `cma_top` | PASS, 29 (signoff-10); `--release` PASS, 30 (signoff-9) |
+| `cma_lane_eco` | PASS, 28 (signoff-10) |
+| `cma_top_eco` | PASS, 29 (signoff-10); `--release` PASS, 30 (signoff-9) |
 | `cma_lane_1200` | PASS, 27 (grade-2) |
 | `cma_update_1200` | PASS, 27 (grade-2) |
 | `cma_top_1200` | PASS, 28 (grade-4) |
@@ -54,7 +60,7 @@ their mean arrival at SS (`u_capture.beat_data[16]_reg`, early), against
 FF in both modes (func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps; the
 ECO'd design +6.5 ps hold at FF), and the clock slew check at every corner
 and mode of both tops (64.2 ps worst, against 80 ps). `scripts/make_signoff.sh`
-counts 64 of its 64 steps passed. On `cma_top_1200`, setup at SS is +1.2 ps
+counts 64 of its 64 steps passed (run record `signoff-10`). On `cma_top_1200`, setup at SS is +1.2 ps
 (`eq_rdata[20]`) and hold +12.7 ps at FF, flat timing and the clock slew
 check pass, and the script with `GRADE=1200` counts 37 of its 37 steps
 passed (run record `grade-4`).
@@ -68,7 +74,7 @@ What stays open:
 - The flow picks the port delays' reference register over SS and FF together
   and sign-off over one corner a session, so the two differ slightly on the
   top's ports: the flow's final stage read setup +20.4 ps at SS against
-  sign-off's +20.9 ps (run record `signoff-9`). The stages before the timing
+  sign-off's +20.9 ps (run record `signoff-10`). The stages before the timing
   ECO still read the constraints before any parasitics.
 - The aimed reset of `reset_pass` holds at two MACs only. The spacing
   assertion is not checked at eight MACs, and the two lane-word assertions
@@ -80,9 +86,6 @@ What stays open:
   repeatable byte for byte, though its content is (run record `eco-2`).
 - A top's sign-off run peaks at about 31 GB, so the top runs go one after
   the other.
-- `make signoff` and `make grade-1200` from a clean checkout were not run
-  end to end on these layouts; each stage and check ran on its own in the
-  working build.
 
 ## The 1.2 GHz grade
 
@@ -282,13 +285,9 @@ fallback. The others stand in the list above.
 
 ## Targets and measured figures
 
-The partitions' figures are those of release 1.0.1's layouts, from the
-sign-off runs of run record `signoff-7`, one `make signoff` on a clean clone
-(commit `6c32032`, with the restarts listed in that record); their runs of
-`signoff-8` reproduce them. The tops' figures are those of their layouts
-with the five-bit restart count, from the sign-off runs of run record
-`signoff-9`, and `runs/signoff.csv` holds them. A figure from another run
-names it. The
+The figures are those of the sign-off runs and own checks of run record
+`signoff-10`, one `make signoff` on a clean checkout, and `runs/signoff.csv`
+holds the sign-off runs' figures. A figure from another run names it. The
 ECO'd design is the lane after the late change (`cma_lane_eco`) and the closed
 top with it (`cma_top_eco`); the update partition is the same in both. Every
 timing figure that involves an SRAM is an estimate, because the SRAMs have
@@ -296,7 +295,7 @@ only a typical view, which the constraints derate by 10% each way.
 
 | Target | Specification | `cma_lane` | `cma_lane_eco` | `cma_update` | `cma_top` | `cma_top_eco` |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 28 (`--release`: PASS, 29) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) |
+| Sign-off verdict | SIGNOFF PASS at every level and flat | PASS, 28 checks (`--release`: PASS, 29; signoff-7) | PASS, 28 (`--release`: PASS, 29; signoff-7) | PASS, 28 (`--release`: PASS, 29; signoff-7) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) | PASS, 29 (`--release`: PASS, 30 checks; signoff-9) |
 | Setup at SS, 943 ps | met | +23.5 ps | +23.6 ps | +53.0 ps | +20.9 ps | +20.9 ps |
 | Hold at FF | met | +6.9 ps | +6.5 ps | +8.3 ps | +13.5 ps (+13.7 at TT, +12.2 at SS) | +13.5 ps (+13.7 at TT, +12.2 at SS) |
 | Flat timing, both levels (setup / hold) | met at SS and FF in both modes | | | | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.9 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.9 ps | func SS +20.9 / +12.2 ps, func FF +101.4 / +6.5 ps, shift SS +4,642.8 / +12.2 ps, shift FF +4,759.5 / +6.5 ps |
