@@ -16,6 +16,8 @@ start() {
 # the model, then the sign-off of the sources at every level and the lane
 # through global placement, side by side
 start model python3 model/check_model.py
+# the spare-word bench on the RTL, and on a copy that keeps the lag between checks
+start spare_words tests/cases/spare_words/run.sh
 for level in cma_top cma_lane cma_update; do
     start "signoff_$level" signoff run "signoff/$level.toml" -j "$THREADS" \
         --only lock,design,bench,mutants --out "$out/signoff_$level"
@@ -54,7 +56,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model signoff_cma_top signoff_cma_lane signoff_cma_update place_cma_lane synth_others \
+for name in model spare_words signoff_cma_top signoff_cma_lane signoff_cma_update place_cma_lane synth_others \
     early_cma_lane early_cma_update early_cma_top coverage_cma_top coverage_cma_lane coverage_cma_update \
     grade_1200_place early_cma_lane_1200 early_cma_update_1200 early_cma_top_1200; do
     echo "=== $name"

@@ -42,6 +42,15 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
 
+# A second bench of the same top: the spare words of the tap banks (15, 31,
+# 47 and 63 of each branch) filled over TAP_DATA, then two acquisitions of
+# one case with no reset between them; singularlag also restarts and checks
+# again within each acquisition
+[[extra_bench]]
+top = "cma_spare_tb"
+files = ["tb/cma_spare_tb.sv"]
+plusargs = ["+case=warmstart", "+case=singularlag"]
+
 # Functional registers drive scan_out once the chains are stitched, so the
 # scan ports get a budget in func too: 40% of clk
 [[timing.port]]

@@ -10,6 +10,15 @@ gds = "build/cma_update/6_final.gds"
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
 
+# A second bench of the same design, run at the top: the spare words of the
+# tap banks (15, 31, 47 and 63 of each branch) filled over TAP_DATA, then
+# two acquisitions of one case with no reset between them;
+# singularlag also restarts and checks again within each acquisition
+[[extra_bench]]
+top = "cma_spare_tb"
+files = ["sim/fakeram_256x64.v", "tb/cma_spare_tb.sv"]
+plusargs = ["+case=warmstart", "+case=singularlag"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/cma_update/func.sdc"]

@@ -87,6 +87,42 @@ What stays open:
 - A top's sign-off run peaks at about 31 GB, so the top runs go one after
   the other.
 
+## The spare tap words
+
+A tap set takes words 0 to 14 of its region, so words 15, 31, 47 and 63 of
+each tap bank belong to no set, though TAP_DATA reaches them (interface
+specification, Registers). The bench `tb/cma_tb.sv` writes only one of
+them, word 63 of branch 0, in the warm-start region, where no check parks
+its lag sums. A fault that keeps the correlation unit's lag from the end of
+one check into the next (the lag's clearing at a check's start,
+`cma_update_correlation`, left out) makes every later check read lag 15
+first, a spare word. With the spare words at the simulator's initial value a
+later check only ends about 24 cycles later, which no run of that bench
+times, and all 16 of its runs pass on the faulty RTL (run record
+`spare-words-1`).
+
+The spare-word bench `tb/cma_spare_tb.sv` fills the sixteen spare words
+over TAP_DATA with a word that, read as a lag sum, lies about 250 times above
+the singular threshold, and runs a case twice with no reset between the two
+acquisitions. Both acquisitions must give the case's expected results, and
+the spare words must read back unchanged. It runs the cases `warmstart` and
+`singularlag`, which restarts and checks again within each acquisition. On
+the faulty RTL, `singularlag`'s first acquisition ends with status
+RESTART_LIMIT after 21 passes and 3 restarts, where the case converges after
+15 passes and 1 restart, and `warmstart`'s second acquisition restarts where
+the case has none. `tests/cases/spare_words/run.sh` runs the bench on the RTL
+and on a copy with the fault (`lag_kept.patch`), must see the RTL pass and
+the copy fail, and is a step of `make ci`; with `tie_above`, where the fault
+changes no outcome, it fails.
+
+The bench `tb/cma_tb.sv` is locked, so the spare-word bench is an
+`[[extra_bench]]` of `cma_top` and `cma_update`. `signoff` counts such a
+bench in its coverage and mutant checks but not at a release, where only the
+design's own bench counts (`signoff help function`), and its bench check
+does not run it. The configurations of the ECO'd design (`cma_top_eco`, the
+update partition on the patched sources) and of the 1.2 GHz grade do not
+name it yet, and `make eco` does not run it on the patched sources.
+
 ## The 1.2 GHz grade
 
 A second speed grade of the same engine, closed at 1.2 GHz (833 ps) at SS
@@ -381,7 +417,7 @@ logic (sequencer and register file), and the partitions' RTL is as frozen.
 | `make grade-1200` | the 1.2 GHz grade: every level to GDS in its tree `build/1200/root`, then `signoff` on `cma_lane_1200`, `cma_update_1200` and `cma_top_1200` and the project's own checks on the grade (`scripts/make_signoff.sh` with `GRADE=1200`) |
 | `make grade-1200-TARGET` | any target of this Makefile in the grade's tree, for example `grade-1200-build/cma_lane/3_place.odb` or `grade-1200-route-pictures` |
 | `make signoff` | the same from a clean checkout with the late change's ECO, then `signoff` on `cma_lane`, `cma_update`, `cma_top`, `cma_lane_eco` and `cma_top_eco`, and the project's own checks on both designs (`scripts/make_signoff.sh`) |
-| `make ci` | the test command: sign-off of the sources, coverage and mutants at every level, the lane through global placement with its floorplan checks, and the early sign-off runs, for release 1.0.1 and for the 1.2 GHz grade |
+| `make ci` | the test command: sign-off of the sources, coverage and mutants at every level, the spare-word bench on the RTL and on its fault, the lane through global placement with its floorplan checks, and the early sign-off runs, for release 1.0.1 and for the 1.2 GHz grade |
 | `make scan-shift`, `four-state`, `tap-latency` | the scan shift simulation of every level, the four-state reset simulation and the tap latency check |
 | `make check-layout`, `check-negatives` | the floorplan, layer and SLVT checks on the final databases, and the faulty copies that each must fail |
 | `make pictures`, `route-pictures`, `map-pictures` | the layout pictures in `runs/`, and the floorplan maps of the closed and the ECO'd top |
@@ -418,6 +454,7 @@ The project's own checks cover what `signoff` does not judge:
 | hand-off views of every level | `scripts/check_views.sh` | `tests/cases/views/run.sh` |
 | partition pin orders and budgets | `scripts/pin_budgets.tcl` | `tests/cases/pin_budgets/run.sh` |
 | equivalence of the surviving mutants | `tests/mutants/mutant_proof.py` | a control proof for each set of properties |
+| the spare-word bench on the RTL and on the fault it is written for | `tests/cases/spare_words/run.sh` | `runs/spare-words-1.rst` (the case `tie_above`) |
 
 Every level's constraints limit clock-path transitions to 80 ps
 (`set_max_transition -clock_path`, derived in the specification). OpenSTA
@@ -431,7 +468,7 @@ the project's clock slew check reads every tree pin on the final layout.
 | `rtl/` | the RTL, one module per file, with the SRAM, clock gate and synchronizer wrappers |
 | `sim/` | simulation models of the SRAM macros and of the kit's clock gate |
 | `model/` | the bit-exact reference model and the case generator |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, and the spare-word bench |
 | `tests/` | the bench's cases (`tests/cases/`, from the case generator), the benches of the own checks and the faulty inputs of the layout checks |
 | `flow/` | the Tcl flow, with setup, floorplan, constraints and the top's clock spine |
 | `scripts/` | the project's own checks, the bump feed points and the picture generator |
