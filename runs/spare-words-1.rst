@@ -90,6 +90,24 @@ cma_update  PASS  PASS   PASS  PASS, 100% / 100% by the own bench alone 28 of 30
 The bench check lists the 12 runs of ``tb/cma_tb.sv`` only; the extra bench
 runs in the coverage and mutant checks. The draws are those of the README's
 targets table, with the same survivors, which the new bench does not catch
-either. The fault of this record is not in either draw. The other checks of
-the two configurations (gate-level runs and layout) were not run with the
-new configuration in this record.
+either. The fault of this record is not in either draw.
+
+The whole sign-off run of ``cma_update`` with the new configuration ran in a
+clean clone of ``ca301d8``, on that clone's own build of the update
+partition from an empty build folder (``make gds views``, stopped once the
+update partition's views were written)::
+
+    signoff run signoff/cma_update.toml --out build/signoff/cma_update -j 4 --record
+    SIGNOFF PASS cma_update: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it recorded leave ``runs/signoff.csv`` unchanged. Its
+gate-level check passed 24 of 24 items, the 12 runs of ``tb/cma_tb.sv`` on
+the synthesized and the final netlist, and ran no run of the extra bench.
+The mutant check caught 28 of 30 and 18 of 20, as above.
+
+The whole sign-off run of ``cma_top`` with the new configuration was not
+made: it needs the lane and the top laid out again (about 2.7 hours) and a
+top run of about 80 minutes. The configuration's change adds only the
+extra bench, which ``signoff`` counts in its coverage and mutant checks and,
+as the ``cma_update`` run shows, not in its bench or gate-level checks; the
+top's other checks stand as run record ``signoff-10`` ran them.

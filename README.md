@@ -45,8 +45,8 @@ theirs. The grade's top is that of run record `grade-4`.
 | Configuration | Sign-off run |
 |---|---|
 | `cma_lane` | PASS, 28 checks (signoff-10) |
-| `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-10) |
-| `cma_top` | PASS, 29 (signoff-10); `--release` PASS, 30 (signoff-9) |
+| `cma_update` | PASS, 28; on the patched sources PASS, 28 (signoff-10); with the spare-word bench PASS, 28 (spare-words-1) |
+| `cma_top` | PASS, 29 (signoff-10); `--release` PASS, 30 (signoff-9); with the spare-word bench, lock to mutants PASS (spare-words-1) |
 | `cma_lane_eco` | PASS, 28 (signoff-10) |
 | `cma_top_eco` | PASS, 29 (signoff-10); `--release` PASS, 30 (signoff-9) |
 | `cma_lane_1200` | PASS, 27 (grade-2) |
@@ -118,8 +118,12 @@ changes no outcome, it fails.
 The bench `tb/cma_tb.sv` is locked, so the spare-word bench is an
 `[[extra_bench]]` of `cma_top` and `cma_update`. `signoff` counts such a
 bench in its coverage and mutant checks but not at a release, where only the
-design's own bench counts (`signoff help function`), and its bench check
-does not run it. The configurations of the ECO'd design (`cma_top_eco`, the
+design's own bench counts (`signoff help function`); its bench check and
+its gate-level runs do not run it. With the new bench, `cma_update` gives
+SIGNOFF PASS with 28 checks and the figures of `runs/signoff.csv`, and
+`cma_top` passes lock, design, bench, coverage and mutants, with the draws
+and survivors listed below; the top's whole run was not made again (run
+record `spare-words-1`). The configurations of the ECO'd design (`cma_top_eco`, the
 update partition on the patched sources) and of the 1.2 GHz grade do not
 name it yet, and `make eco` does not run it on the patched sources.
 
